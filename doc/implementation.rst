@@ -30,9 +30,9 @@ grt-LEVEL                  Global routing with repair and antenna diodes.
                            Stops on overflow or on a setup WNS below
                            -0.15 ns.
 route-LEVEL                Detailed routing, antenna repair, fill cells
-eco-eoc_partition          Repair of the routed partition on its extracted
+eco-LEVEL                  Repair of the routed level on its extracted
                            wires, and a new detailed route (see Partition
-                           ECO)
+                           ECO and Top ECO)
 final-LEVEL                Extraction, final report, GDS, timing report and
                            a picture
 abstract-eoc_partition     LEF and slow, typical and fast Liberty of the
@@ -210,29 +210,32 @@ The die follows from the partition outline:
   of 100.32 um east of partition 3 for the stream, and 11.52 um margins,
   which gives 4487.04 um.
 - Height: the partition's 1065.96 um, a band of 226.80 um (60 rows) under
-  it, and 11.34 um margins, which gives 1315.44 um.
+  it, a strip of 22.68 um (6 rows) over it for the row port buffers, and
+  11.34 um margins, which gives 1338.12 um.
 
 The band holds the two-port SRAM (136.97 um) against the south edge of the
 core and an 89.8 um channel above its pins.
 
-- The partitions line the north edge of the core at R0, ``u_partition0``
-  to ``u_partition3`` from west to east, 35.04 um apart.
+- The partitions sit under the strip at R0, ``u_partition0`` to
+  ``u_partition3`` from west to east, 35.04 um apart.
 - The two-port SRAMs sit under partitions 2 and 3, centred under each, at
   MX so that their pins face the merger and FIFO control in the band. Their
   east and west edges keep 40 um free of cells.
 - Each row bus lies on the north edge above its partition in the same order
-  as the partition's pins, at the same x, so each row net is a straight
-  11.34 um Metal4 wire from the top's pin to the partition's pin.
-  ``m_axis_*`` lie on the north edge east of partition 3. AXI4-Lite, clock,
-  resets, ``cfg_phase`` and scan enter on the west edge, within the band's
-  height.
+  as the partition's pins, at the same x. ``m_axis_*`` lie on the north
+  edge east of partition 3. AXI4-Lite, clock, resets, ``cfg_phase`` and
+  scan enter on the west edge, within the band's height.
 
-The row ports get no port buffer at the top. No rows lie above the
-partitions, so a buffer would have to stand in a 35 um gap between two
-partitions, and its two wires would run along the 11.34 um strip over the
-partitions, 267 of them for each partition. The nets are marked
-don't-touch before port buffering, and the partition's own input buffers
-at its north edge drive the logic.
+Every row port has a ``sg13g2_buf_2`` right under its pin in the strip,
+placed and fixed by the hook after macro placement, on two rows in turn.
+Each row net is then a wire of about 10 um from the pin to the buffer and
+another from the buffer to the partition's pin. A placement blockage keeps
+every other cell out of the strip over the partitions. Without it, global
+placement filled the strip over partition 3 with the stream's output
+stage, whose wires to the band then crossed the partition, and global
+routing overflowed there. Both nets of each row bit are marked
+don't-touch for the flow's repairs. The ECO stage lifts the blockage and
+the marks, so that hold buffers of the row inputs can stand in the strip.
 
 Top power grid
 --------------
@@ -244,12 +247,15 @@ Metal1      across     0.44 um  row        Rails in the band
 Metal5      across     2.2 um   33.6 um    Over the two-port SRAMs only
 TopMetal1   up         4.0 um   68.4 um    Outside the partitions
 TopMetal2   across     10.0 um  100 um     Whole die, the level's supply pins
+TopMetal2   across     5.0 um   one pair   Over the row-buffer strip
 =========== ========== ======== ========== ===================================
 
 The TopMetal2 straps are wider than 5 um, so they keep at least 5 um apart
-(TM2.bR). VDD and VSS straps stand 40 um apart. Each partition's TopMetal1
-pins are joined to the straps by a macro grid that holds only the
-TopMetal1 to TopMetal2 vias.
+(TM2.bR). VDD and VSS straps stand 40 um apart. Over the partitions the
+TopMetal1 stripes of the strip are stubs of 16 um, too short to reach a
+wide strap, so the strip has one pair of 5 um straps of its own, 3 um
+apart. Each partition's TopMetal1 pins are joined to the straps by a macro
+grid that holds only the TopMetal1 to TopMetal2 vias.
 
 Scan
 ----
@@ -320,34 +326,61 @@ The plan of the specification, Clocking, is met as follows.
   1.4 ns if the tree comes out shorter. It came out at 1.44 ns on average
   at the slow corner with the routed parasitics (1.30 to 1.52 ns), so no
   buffer was added. The SRAM clock pins are at 1.36 to 1.38 ns.
-- At the top the tree builder makes a trunk to the four partition pins and
-  a register tree that hangs below the trunk's root. It also adds chains
-  of delay buffers to match its own idea of the partitions' insertion,
-  which left the partition pins at 5.4 ns. Every one of those chains lies
-  on a path to a partition pin, and they are removed. A partition tap that
-  is more than 0.1 ns early is then brought towards 2.0 ns by plain
-  buffers of its own, which track the tree across corners as delay cells
-  do not. One buffer adds up to 0.19 ns there. The own registers sit at
-  3.5 ns with buffers 200 um apart, close to the partitions' 3.4 ns. The
-  two-port SRAMs are handled as in the partition.
-- The ``clk_cfg`` gate hangs on the trunk of ``u_partition0``, so without
-  the chains its registers came out at about 1.6 ns. Plain buffers are put
-  below the gate until the ``clk_cfg`` registers reach the mean arrival of
-  the ``clk_core`` registers. They must not go above the gate: a session
-  with both corners loaded takes the slow corner's latency up to the gate
-  for the fast corner too, and the flow's repair then chased 1.8 ns of hold
-  misses that sign-off, one corner at a time, does not see.
+- At the top the tree builder makes a macro tree to the four partition
+  pins and the ``clk_cfg`` gate, and a register tree that hangs below the
+  root. It also adds chains of delay buffers to match its own idea of the
+  partitions' insertion, which left the partition pins at 5.4 ns. Every
+  one of those chains lies on a path to a partition pin, and they are
+  removed.
+- The partition pins are then taken off the macro tree and hung on a
+  trunk of their own: a chain of ``sg13g2_buf_16`` from the clock port to a
+  root midway between partitions 1 and 2, two equal arms of 1,100 um to
+  the points midway between partitions 0 and 1 and between 2 and 3, and
+  four equal taps of 550 um that end 15 um under each pin. Repeaters stand
+  at most 600 um apart, because each buffer costs about 0.1 ns, more than
+  the wire between two of them. The first pass balanced the tree builder's
+  unequal arms with pads at placement, and after routing the four pins came
+  out 0.30 ns apart. Equal arms stay equal whatever the wires turn out to
+  be.
+- The partition's flops sit its insertion delay (1.43 ns, the mean of the
+  view's early and late clock tree paths) behind the pin. The own
+  registers' branch or the trunk is padded, whichever is early, so that
+  both sets of flops meet at the same mean arrival. The tree stage leaves
+  the registers up to 0.2 ns short, because the estimate reads the trunk's
+  long wires later than the routed ones, and the ECO finishes the padding
+  on the extracted wires. The tree's clock wires are estimated with
+  Metal4's resistance and capacitance. The platform's values read the first
+  pass's routed register tree 0.9 ns late, Metal4's within 0.2 ns.
+- The ``clk_cfg`` gate stays on what is left of the macro tree. Plain
+  buffers are put below the gate until the ``clk_cfg`` registers reach the
+  mean arrival of the ``clk_core`` registers, 0.1 ns short at the tree
+  stage and the rest in the ECO. They must not go above the gate: a
+  session with both corners loaded takes the slow corner's latency up to
+  the gate for the fast corner too, and the flow's repair then chased
+  1.8 ns of hold misses that sign-off, one corner at a time, does not see.
+  For the same reason the ``clk_cfg`` arrival at the slow corner is not
+  read from the generated clock, which in such a session carries one
+  source latency for both corners (0.4 ns short at the slow one). It is
+  rebuilt from ``clk_core`` at the gate's input, the gate's delay and the
+  part of ``clk_cfg`` below the gate. The first pass padded by the
+  generated clock and left the ``clk_cfg`` registers 0.9 ns late.
+- The tree builder drove the 32 leaf buffers of ``clk_cfg`` from one
+  root, over the fanout limit of 8. Any clock net with more than eight
+  loads is split into groups of eight by position, each behind a buffer
+  of its own.
 - The column east of ``u_partition3`` holds the stream's output stage. The
   tree builder fed its leaf buffers from the band under the partition, up
-  to 0.9 mm away, and that wire alone cost up to 0.7 ns. The column's 51
-  leaf buffers now have a branch of their own: a root at their centre, fed
-  from high in the register tree, and one buffer for every eight leaves.
-  The root is then padded to the registers' mean arrival. Hung one level
-  above the old branch instead, the column came out 0.58 ns late.
+  to 0.9 mm away, and that wire alone cost up to 0.7 ns. The column's leaf
+  buffers now have a branch of their own: a root at their centre, fed from
+  high in the register tree, and buffers over groups of eight leaves, two
+  levels where there are more than 64. The root is then padded to the
+  registers' mean arrival. Hung one level above the old branch instead, the
+  column came out 0.58 ns late.
+- The two-port SRAMs are handled as in the partition.
 
 ``make check-clock`` reads every register and SRAM clock pin of both routed
-levels with the extracted parasitics, one session for each level and mode
-with both corners loaded, adds each partition copy's pin arrival to the
+levels with the extracted parasitics, one session for each level, mode and
+corner, adds each partition copy's pin arrival to the
 partition's own insertion, and writes ``build/flow/clock/clock_table.txt``.
 It fails if a sink is later than 5.1 ns, if the skew over all sinks of both
 levels exceeds 0.7 ns, or if the four partition pins spread by more than
@@ -435,6 +468,22 @@ The worst data slew after the ECO is an SRAM data pin (``A_DIN[13]``,
 report and GDS another 1 min 12 s. The sign-off run
 (``build/signoff-closure/partition``) fails only on its record, since
 ``runs/signoff.csv`` has no row for the partition yet.
+
+Top ECO
+-------
+
+The top gets the same stage (``eco-eoc_top``, ``flow/eoc_top/eco.tcl``),
+with three differences.
+
+- Before any repair, the own registers and the ``clk_cfg`` registers are
+  brought up to the partitions' flops on the extracted wires, by plain
+  buffers at the root of each branch (about 0.11 ns each at the slow
+  corner). The tree stage leaves them a little early on purpose.
+- The blockage over the row-buffer strip and the don't-touch marks of the
+  row nets are lifted, so that hold buffers of the row inputs can stand
+  next to the port buffers.
+- Setup is repaired as well as hold, setup first. The ``fanout*`` buffers
+  stay, since the top has no net that needs them taken out.
 
 Results
 -------

@@ -87,9 +87,11 @@ $(FLOW_BUILD)/eoc_top/synth.done: $(FLOW_BUILD)/eoc_top/synth.hash
 	$(call orfs,eoc_top) do-yosys-canonicalize do-yosys
 	cp $< $@
 
+TOP_FLOORPLAN_FILES := $(addprefix flow/eoc_top/,floorplan.tcl layout.tcl macros.tcl row_buffers.tcl pdn.tcl)
+
 $(FLOW_BUILD)/eoc_top/floorplan.hash: $(FLOW_BUILD)/eoc_top/synth.done $(ABSTRACT)/eoc_partition.lef FORCE
 	@$(FLOW_STAMP) $@ $< $(ABSTRACT)/eoc_partition.lef $(ABSTRACT)/eoc_partition_slow.lib \
-	  $(ABSTRACT)/eoc_partition_fast.lib $(ABSTRACT)/eoc_partition_typ.lib $(wildcard flow/eoc_top/*.tcl) \
+	  $(ABSTRACT)/eoc_partition_fast.lib $(ABSTRACT)/eoc_partition_typ.lib $(TOP_FLOORPLAN_FILES) \
 	  $(FLOW_LIB_FILES)
 
 $(FLOW_BUILD)/eoc_top/floorplan.done: $(FLOW_BUILD)/eoc_top/floorplan.hash
@@ -113,7 +115,7 @@ place-eoc_top: $(FLOW_BUILD)/eoc_top/place.done
 # overflow) and with setup within 0.15 ns of being met at the slow corner.
 define backend
 $(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/place.done FORCE
-	@$(FLOW_STAMP) $$@ $$< $(CTS_FILES) flow/$(1)/latency.tcl constraints/$(1).func.sdc
+	@$(FLOW_STAMP) $$@ $$< $(CTS_FILES) $(wildcard flow/$(1)/latency.tcl flow/$(1)/clock_tree.tcl) constraints/$(1).func.sdc
 
 $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash
 	$$(call orfs,$(1)) do-cts
@@ -134,8 +136,8 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$< $$@
 
-$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/$(if $(filter eoc_partition,$(1)),eco.done,route.done)
-	$$(call orfs,$(1)) $(if $(filter eoc_partition,$(1)),do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed,do-finish) do-gds
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/eco.done
+	$$(call orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds
 	$$(call report_timing,$(1),6_final)
 	$$(call flow_image,$(call results,$(1))/6_final.odb,$(FLOW_BUILD)/$(1)/$(1)_final.png)
 	cp $$< $$@
@@ -161,23 +163,31 @@ endef
 
 $(foreach level,eoc_partition eoc_top,$(eval $(call backend,$(level))))
 
-# PARTITION ECO
+# ECO
 # Sign-off's extraction reads the routed wires up to 16% more loaded than
-# the flow's estimate. The routed partition is therefore extracted and
+# the flow's estimate. Each routed level is therefore extracted and
 # repaired once more, then routed again from its guides. The result takes
 # the place of the density fill step (6_1_fill.odb), so the final report,
-# the GDS and the views all follow from it.
-$(FLOW_BUILD)/eoc_partition/eco.hash: $(FLOW_BUILD)/eoc_partition/route.done FORCE
-	@$(FLOW_STAMP) $@ $< flow/lib/eco.tcl
+# the GDS and the views all follow from it. The partition repairs slew and
+# hold, the top setup as well.
+ECO_SCRIPT_eoc_partition = flow/lib/eco.tcl
+ECO_SCRIPT_eoc_top = flow/eoc_top/eco.tcl
 
-$(FLOW_BUILD)/eoc_partition/eco.done: $(FLOW_BUILD)/eoc_partition/eco.hash
-	$(call orfs,eoc_partition) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	! grep -q '^\[ERROR' $(FLOW_BUILD)/eoc_partition/logs/ihp-sg13g2/eoc_partition/base/5_4_eco.log
-	test $(PARTITION_RESULTS)/6_1_fill.odb -nt $(PARTITION_RESULTS)/5_route.odb
-	cp $< $@
+define eco
+$(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/route.done FORCE
+	@$(FLOW_STAMP) $$@ $$< $(ECO_SCRIPT_$(1)) flow/lib/eco_route.tcl $(wildcard flow/$(1)/clock_tree.tcl)
 
-eco-eoc_partition: $(FLOW_BUILD)/eoc_partition/eco.done
-.PHONY: eco-eoc_partition
+$(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/eco.hash
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_4_eco
+	! grep -q '^\[ERROR' $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/5_4_eco.log
+	test $(call results,$(1))/6_1_fill.odb -nt $(call results,$(1))/5_route.odb
+	cp $$< $$@
+
+eco-$(1): $(FLOW_BUILD)/$(1)/eco.done
+.PHONY: eco-$(1)
+endef
+
+$(foreach level,eoc_partition eoc_top,$(eval $(call eco,$(level))))
 
 # CELL COUNTS
 # The partition is synthesized at every accepted ROW_FIFO_DEPTH as a
@@ -255,16 +265,23 @@ check-scan-fault: final-eoc_partition
 	grep 'do not flush' $(SCAN_BUILD)/fault.log
 
 # CLOCK TREE
-# Arrivals at every register and SRAM clock pin, one session for each level
-# and mode with both corners, then the table through both levels.
+# Arrivals at every register and SRAM clock pin, one session for each level,
+# mode and corner, then the table through both levels. With both corners in
+# one session, OpenSTA gives clk_cfg one latency up to its gate for both.
 CLOCK_BUILD = $(FLOW_BUILD)/clock
 
 check-clock: final-eoc_partition final-eoc_top
 	mkdir -p $(CLOCK_BUILD)
 	for level in eoc_partition eoc_top; do \
 	  for mode in func shift; do \
-	    $(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_$$mode \
-	      CHECK_SDC=$(CURDIR)/constraints/$$level.$$mode.sdc LATENCY_OUT=$(CLOCK_BUILD)/$$level.$$mode.tsv || exit 1; \
+	    for corner in slow fast; do \
+	      $(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/clock_latency.tcl \
+	        RUN_LOG_NAME_STEM=clock_$${mode}_$$corner CORNERS=$$corner CHECK_SDC=$(CURDIR)/constraints/$$level.$$mode.sdc \
+	        LATENCY_OUT=$(CLOCK_BUILD)/$$level.$$mode.$$corner.tsv || exit 1; \
+	    done; \
+	    { head -n 2 $(CLOCK_BUILD)/$$level.$$mode.slow.tsv; \
+	      tail -q -n +3 $(CLOCK_BUILD)/$$level.$$mode.slow.tsv $(CLOCK_BUILD)/$$level.$$mode.fast.tsv; } \
+	      > $(CLOCK_BUILD)/$$level.$$mode.tsv; \
 	  done; \
 	done
 	scripts/clock_table.py --partition-func $(CLOCK_BUILD)/eoc_partition.func.tsv \

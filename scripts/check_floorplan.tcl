@@ -226,7 +226,9 @@ if {$design eq "eoc_top"} {
         set box [$inst getBBox]
         if {[$inst getName] ne "u_partition$index"} { fail "partition $index is [$inst getName]" }
         if {[$inst getOrient] ne "R0"} { fail "[$inst getName] is placed [$inst getOrient], not R0" }
-        if {[$box yMax] != [$core yMax]} { fail "[$inst getName] does not line the north edge of the core" }
+        # Only the row-buffer strip, six rows, lies between a partition and the north edge.
+        set strip [um [expr {[$core yMax] - [$box yMax]}]]
+        if {$strip < 7.5 || $strip > 30.0} { fail "[$inst getName] stands $strip um from the north edge of the core" }
         if {$last ne ""} {
             set gap [um [expr {[$box xMin] - [$last xMax]}]]
             if {$gap < 30.0 || $gap > 50.0} { fail "[$inst getName] stands $gap um from its west neighbour" }

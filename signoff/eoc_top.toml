@@ -31,6 +31,43 @@ lef = "$partition_views/eoc_partition.lef"
 gds = "$partition_views/eoc_partition.gds"
 lib = { slow = "$partition_views/eoc_partition_slow.lib", typical = "$partition_views/eoc_partition_typ.lib", fast = "$partition_views/eoc_partition_fast.lib" }
 
+# SCAN
+# The chains are stitched after placement. The RTL declares the scan ports
+# with scan_out tied low, so functional mode holds scan_enable at 0.
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]", "m_axis_tkeep[1]", "m_axis_tkeep[2]", "m_axis_tkeep[3]"]
+reason = "the earlier word of every beat carries data, so its four keep bits are tied high"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb*", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are written whole and addressed by word, so the strobes and byte address bits 1:0 are ignored"
+
+# RESETS
+# Both reset pins enter two-flop synchronizers on clk_core. Scan mode
+# bypasses them, so the scheme holds in func mode only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clock_reset.u_core_reset_sync.first_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clock_reset.u_cfg_reset_sync.first_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the configuration reset synchronizer"
+
 # PORT BUDGETS
 # The locked limits leave these ports open. cfg_phase is sampled by the
 # AXI4-Lite master on clk_core, like the stream.

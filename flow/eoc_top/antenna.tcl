@@ -2,8 +2,8 @@
 # The partition's abstract has no antenna values, so the router does not see
 # the gates behind its inputs or count a partition output as a driver. A
 # diode goes beside each south-edge input pin of a partition and beside each
-# gate that a partition drives. The row bus pins are left alone: their top
-# wire is 11 um of Metal4.
+# gate that a partition drives. The row bus pins on the north edge are left
+# alone: their wire from the port buffer in the strip is about 10 um long.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(5.0 * $dbu)}]
@@ -20,11 +20,13 @@ set ::partition_antenna_count 0
 foreach partition [$block getInsts] {
     if {[[$partition getMaster] getName] ne "eoc_partition"} continue
     set bottom [[$partition getBBox] yMin]
+    set middle [expr {([[$partition getBBox] yMin] + [[$partition getBBox] yMax]) / 2}]
     foreach iterm [$partition getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
         lassign [$iterm getAvgXY] found x y
         if {[$iterm isInputSignal]} {
+            if {$y > $middle} continue
             add_diode $net $x [expr {$bottom - $offset}]
             continue
         }

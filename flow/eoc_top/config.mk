@@ -24,20 +24,22 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(WORK_HOME)/../eoc_partitio
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Four partitions with their gaps, the stream column and the band under them
-# (Implementation, Top floorplan).
-export DIE_AREA = 0 0 4487.04 1315.44
-export CORE_AREA = 11.52 11.34 4475.52 1304.10
+# Four partitions with their gaps, the stream column, the band under them and
+# the row-buffer strip over them (Implementation, Top floorplan).
+export DIE_AREA = 0 0 4487.04 1338.12
+export CORE_AREA = 11.52 11.34 4475.52 1326.78
 
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/eoc_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/eoc_top/macros.tcl
+# The row port buffers are fixed after the macro placer, which stops on any
+# fixed standard cell.
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/eoc_top/row_buffers.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/eoc_top/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/eoc_top/global_place.tcl
 # Each chain runs east to west in one pass, from the last partition towards
 # the scan pins on the west edge.
 export SCAN_STRIPE = 1400

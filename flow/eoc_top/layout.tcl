@@ -1,7 +1,8 @@
 # PARTITION SLOTS
-# The four copies line the north edge of the core, west to east, 35 um apart.
+# The four copies sit under the row-buffer strip, west to east, 35 um apart.
 # The column left east of them carries the stream to its pins.
 set ::partition_gap 35.04
+set ::row_buffer_strip 22.68
 
 proc partition_slot {index} {
     set block [ord::get_db_block]
@@ -11,6 +12,6 @@ proc partition_slot {index} {
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     set x [expr {[$core xMin] / double($dbu) + $index * ($width + $::partition_gap)}]
-    set y [expr {[$core yMax] / double($dbu) - $height}]
+    set y [expr {[$core yMax] / double($dbu) - $::row_buffer_strip - $height}]
     return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }

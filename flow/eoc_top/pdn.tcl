@@ -8,13 +8,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails in the band, TopMetal1 stripes wherever no partition is, and
-# TopMetal2 straps across the whole die. The straps are 10 um wide, so they
-# keep at least 5 um apart (TM2.bR); at this pitch they stand 40 um apart.
+# Rails in the band and the strip, TopMetal1 stripes wherever no partition
+# is, and TopMetal2 straps across the whole die. The straps are 10 um wide,
+# so they keep at least 5 um apart (TM2.bR); at this pitch they stand 40 um
+# apart.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 68.4 -offset 17.1
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 20.0
+
+# The TopMetal1 stubs over the row-buffer strip are only 16 um long, so the
+# strip gets its own pair of narrow straps across them.
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 3.0 -pitch 2000.0 -offset 1299.66
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

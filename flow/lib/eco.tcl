@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_LIB)/eco_route.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
@@ -47,19 +48,7 @@ if {[llength $fanout_buffers]} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Only new and resized cells may move. The rest is locked for the
-# legalizer and set back to PLACED afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+eco_legalize $before
 
 # CHANGED CELLS
 set changed {}
@@ -79,38 +68,7 @@ foreach name $changed {
 puts "ECO changed [llength $changed] cells on [dict size $touched] nets"
 if {![llength $changed]} { error "repair_design changed nothing" }
 
-# Every signal wire is taken out and routed again from the guides. The
-# router cannot read back its own off-grid pin access at the ports and the
-# SRAM pins (DRT-1010, non-orthogonal wire), and with the old wires left in
-# place it started from over 100,000 violations.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-
-# DETAILED ROUTING AND ANTENNAS
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-}
-if {[check_antennas]} { error "antenna violations left after $rounds rounds" }
-if {![design_is_routed]} { error "design has unrouted nets after the ECO" }
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# RESULT
-# The database is written ahead of the extraction, which drops the
-# router's min-area patches.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef

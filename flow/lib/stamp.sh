@@ -3,8 +3,10 @@ set -euo pipefail
 stamp=$1
 shift
 
+# Paths count from the checkout, so that a build folder serves any checkout
+# of the same content.
 hash=$(for file in "$@"; do
-    printf '%s\n' "$file"
+    printf '%s\n' "${file#"$PWD"/}"
     cat "$file"
 done | sha256sum | cut -d' ' -f1)
 

@@ -1,0 +1,114 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_LIB)/eco_route.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+
+proc extract_and_report {label} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    file delete $::env(DESIGN_NAME).totCap
+    puts "$label:"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
+# EXTRACTED PARASITICS
+extract_and_report "Before the ECO"
+
+# STATE BEFORE THE ECO
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Every change from here on is routed again by the incremental global
+# router, clock buffers included.
+global_route -start_incremental
+
+# CLOCK BALANCE
+# The tree stage left the own registers and the clk_cfg registers a little
+# early on purpose. With the routed wires they are brought up to the
+# partitions' flops and the clk_core registers, by plain buffers at the root
+# of each branch. Each buffer adds about 0.11 ns at the slow corner.
+source $::env(FLOW_LIB)/clock.tcl
+source $::env(PROJECT_ROOT)/flow/eoc_top/clock_tree.tcl
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+
+proc add_clock_pads {net loads count} {
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+        set loads [list [insert_clock_pad $net $loads "clock_eco_pad_[incr ::clock_eco_pad_count]" $x $y]]
+    }
+}
+
+proc pads_for {early} {
+    return [expr {max(0, int(round($early / 0.11)))}]
+}
+
+set target [expr {[partition_pin_arrival] + [partition_insertion]}]
+set count [pads_for [expr {$target - [register_arrival]}]]
+puts [format "partition flops at %.3f ns, own registers at %.3f ns: %d buffers" $target [register_arrival] $count]
+if {$count} {
+    lassign [register_branch [[[ord::get_db_block] findBTerm clk_core] getNet]] branch loads
+    add_clock_pads $branch $loads $count
+}
+set registers [register_arrival]
+set gate_net [[[[ord::get_db_block] findInst [cfg_gate]] findITerm GCLK] getNet]
+set count [pads_for [expr {$registers - [cfg_register_arrival]}]]
+puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns: %d buffers" $registers [cfg_register_arrival] $count]
+add_clock_pads $gate_net [loads_of $gate_net] $count
+puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns, partition pins %s" \
+    [register_arrival] [cfg_register_arrival] [join [lmap inst [sorted_insts eoc_partition] {
+        format %.3f [block_pin_arrival "[$inst getName]/clk_core"]
+    }]]]
+
+# ROW-BUFFER STRIP
+# Opened again, so that hold buffers of the row inputs can stand next to
+# the fixed port buffers.
+set core_top [[$block getCoreArea] yMax]
+foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMax] == $core_top} { odb::dbBlockage_destroy $blockage }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+
+# REPAIR ON THE EXTRACTED WIRES
+# The routed wires of the changed nets are gone once repair has touched
+# them, so their parasitics fall back to the estimate (EST-0027 is expected).
+# Setup goes first, so that the hold buffers at the row inputs and the
+# configuration port are sized against the final data paths.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_design_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Repair buffers on the stream's nets over partition 3 can stand up to 1 mm
+# from a free row, as at global routing.
+eco_legalize $before -max_displacement {1500 1500}
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+}
+puts "ECO changed $changed cells"
+
+eco_route
+extract_and_report "After the ECO"
+
+# The stage fails on any slew, setup or hold miss left.
+if {[sta::max_slew_violation_count] > 0} { error "slew misses left after the ECO" }
+if {[sta::worst_slack_cmd max] < 0} { error "setup missed after the ECO" }
+if {[sta::worst_slack_cmd min] < 0} { error "hold missed after the ECO" }

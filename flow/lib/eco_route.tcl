@@ -1,0 +1,53 @@
+# Only new and resized cells may move. The rest is locked for the
+# legalizer and set back to PLACED afterwards. Further arguments go to the
+# legalizer.
+proc eco_legalize {before args} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement {*}$args
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Routing again from the guides, antennas, fill and supplies, and the
+# database written as 6_1_fill.odb.
+proc eco_route {} {
+    # Every signal wire is taken out and routed again from the guides. The
+    # router cannot read back its own off-grid pin access at the ports and the
+    # SRAM pins (DRT-1010, non-orthogonal wire), and with the old wires left in
+    # place it started from over 100,000 violations.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+
+    # DETAILED ROUTING AND ANTENNAS
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    detailed_route {*}$route_args
+    set rounds 0
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr rounds
+    }
+    if {[check_antennas]} { error "antenna violations left after $rounds rounds" }
+    if {![design_is_routed]} { error "design has unrouted nets after the ECO" }
+
+    # FILL AND SUPPLIES
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    # RESULT
+    # The database is written ahead of the extraction, which drops the
+    # router's min-area patches.
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
