@@ -473,7 +473,7 @@ Top ECO
 -------
 
 The top gets the same stage (``eco-eoc_top``, ``flow/eoc_top/eco.tcl``),
-with three differences.
+with these differences.
 
 - Before any repair, the own registers and the ``clk_cfg`` registers are
   brought up to the partitions' flops on the extracted wires, by plain
@@ -482,8 +482,14 @@ with three differences.
 - The blockage over the row-buffer strip and the don't-touch marks of the
   row nets are lifted, so that hold buffers of the row inputs can stand
   next to the port buffers.
-- Setup is repaired as well as hold, setup first. The ``fanout*`` buffers
-  stay, since the top has no net that needs them taken out.
+- The ``fanout*`` buffers stay, since the top has no net that needs them
+  taken out.
+
+The clock buffers are put in with database edits, behind the timer's back,
+on nets that carry extracted parasitics. Repair then stopped with an
+assertion in OpenSTA's required-time search
+(``RequiredVisitor::visitFromToPath``), so the layout is extracted again
+once they are in. Setup was met before the ECO and is not repaired there.
 
 Results
 -------

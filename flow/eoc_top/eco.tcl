@@ -64,6 +64,10 @@ set gate_net [[[[ord::get_db_block] findInst [cfg_gate]] findITerm GCLK] getNet]
 set count [pads_for [expr {$registers - [cfg_register_arrival]}]]
 puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns: %d buffers" $registers [cfg_register_arrival] $count]
 add_clock_pads $gate_net [loads_of $gate_net] $count
+# The pads change nets that carry extracted parasitics, behind the timer's
+# back, and repair then stopped in OpenSTA's required-time search. The
+# layout is therefore extracted again before any repair.
+if {[info exists ::clock_eco_pad_count]} { extract_and_report "With the clock buffers" }
 puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns, partition pins %s" \
     [register_arrival] [cfg_register_arrival] [join [lmap inst [sorted_insts eoc_partition] {
         format %.3f [block_pin_arrival "[$inst getName]/clk_core"]
@@ -83,13 +87,12 @@ foreach net [$block getNets] {
 # REPAIR ON THE EXTRACTED WIRES
 # The routed wires of the changed nets are gone once repair has touched
 # them, so their parasitics fall back to the estimate (EST-0027 is expected).
-# Setup goes first, so that the hold buffers at the row inputs and the
-# configuration port are sized against the final data paths.
+# Setup was met before the ECO and is left to the hold repair's own
+# checks.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 repair_design_helper
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Repair buffers on the stream's nets over partition 3 can stand up to 1 mm
