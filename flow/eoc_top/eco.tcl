@@ -92,7 +92,11 @@ foreach net [$block getNets] {
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-repair_design_helper
+# Repeaters for long wires are left out. Once repair touches a net, the
+# net falls back to wire load models, and the first ECO put sg13g2_buf_1
+# repeaters on 400 to 600 um of wire, which broke the SRAM inputs' 0.6 ns
+# slew limit after routing.
+repair_design -max_wire_length 5000 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Repair buffers on the stream's nets over partition 3 can stand up to 1 mm
