@@ -4,10 +4,16 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
+# The placement estimate goes in under the extracted parasitics. A net
+# that repair then changes is estimated from its placement, where it would
+# otherwise fall back to wire load models: the second ECO sized
+# sg13g2_buf_1 repeaters for 400 to 600 um of wire that way, and the SRAM
+# inputs missed their 0.6 ns slew limit after routing.
 proc extract_and_report {label} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    estimate_parasitics -placement
     read_spef $::env(RESULTS_DIR)/5_4_eco.spef
     file delete $::env(DESIGN_NAME).totCap
     puts "$label:"
@@ -92,11 +98,7 @@ foreach net [$block getNets] {
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-# Repeaters for long wires are left out. Once repair touches a net, the
-# net falls back to wire load models, and the first ECO put sg13g2_buf_1
-# repeaters on 400 to 600 um of wire, which broke the SRAM inputs' 0.6 ns
-# slew limit after routing.
-repair_design -max_wire_length 5000 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_design_helper
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Repair buffers on the stream's nets over partition 3 can stand up to 1 mm
