@@ -479,17 +479,32 @@ with these differences.
   brought up to the partitions' flops on the extracted wires, by plain
   buffers at the root of each branch (about 0.11 ns each at the slow
   corner). The tree stage leaves them a little early on purpose.
+- A clock leaf buffer whose sinks lie more than 400 um away moves to their
+  centre. The tree builder had left one in the gap west of partition 3
+  driving a single flop of the stream column 1.1 mm away, 393 ps at its
+  clock pin at the typical corner against sign-off's 150 ps.
+- ``repair_design`` leaves the nets that a partition pin drives alone, and
+  the partition's drivers are sized for its 10 fF port load. Where the
+  slew at such a pin is over 0.8 ns, its loads move behind a
+  ``sg13g2_buf_4`` at the pin. Sign-off's slow corner reads the wires 12%
+  heavier than the flow's extraction, and one such net at 0.99 ns in the
+  flow read 1.054 ns there.
 - The blockage over the row-buffer strip and the don't-touch marks of the
   row nets are lifted, so that hold buffers of the row inputs can stand
   next to the port buffers.
 - The ``fanout*`` buffers stay, since the top has no net that needs them
   taken out.
 
-The clock buffers are put in with database edits, behind the timer's back,
-on nets that carry extracted parasitics. Repair then stopped with an
+These edits are made in the database, behind the timer's back, on nets
+that carry extracted parasitics, and the repair after them stopped with an
 assertion in OpenSTA's required-time search
-(``RequiredVisitor::visitFromToPath``), so the layout is extracted again
-once they are in. Setup was met before the ECO and is not repaired there.
+(``RequiredVisitor::visitFromToPath``). The layout is therefore extracted
+again once they are in. The placement estimate is put in under the
+extracted parasitics, so that a net that repair changes is estimated from
+its placement. Without it such a net fell back to wire load models, and
+``repair_design`` sized ``sg13g2_buf_1`` repeaters for 400 to 600 um of
+wire that missed the SRAM inputs' 0.6 ns slew limit after routing. Setup
+was met before the ECO and is not repaired there.
 
 Results
 -------
@@ -526,25 +541,25 @@ capacitance margin and 0.1 ns setup margin, the flow's final report still
 showed three slew misses (``u_drain/_2695_/Y`` at 1.046 ns, an SRAM address
 pin at 0.606 ns against its 0.595 ns limit), which the ECO closes.
 
-Top, rebuilt with the new clock tree (the final row with the extracted
-SPEF):
+Top, with the row-buffer strip, the partition trunk and the ECO (run
+top_routed_2):
 
 =============== ========== ========== ========== ========== ============
 Stage           Setup WNS  Setup TNS  Hold WNS   Hold WNS   Utilization
                 slow (ns)  slow (ns)  slow (ns)  fast (ns)
 =============== ========== ========== ========== ========== ============
-Placement       +0.357     0          -0.553     -0.252     88.3%
-Clock tree      +0.176     0          +0.053     +0.025     89.0%
-Global route    +0.108     0          +0.057     +0.031     89.1%
-Final           -0.135     -0.304     -0.194     -0.066     89.1%
+Placement       +0.346     0          -0.532     -0.306     87.0%
+Clock tree      +0.142     0          -0.085     -0.330     87.6%
+Global route    +0.114     0          +0.106     -0.010     87.7%
+Final (ECO)     +0.116     0          +0.060     +0.013     87.8%
 =============== ========== ========== ========== ========== ============
 
-Utilization at the top counts the partitions as macros. Cell area at
-global routing is 407,369 um2. Global routing had no overflow (Metal2
-30.2%, Metal3 37.7%), with 538 diodes at the partition pins and 13 from
-antenna repair. Before the clock tree was changed, global routing read
--0.532 ns of setup (TNS -0.921 ns) into ``u_stream_output/m_axis_tdata[7]``
-and -0.196 ns of hold at the fast corner into ``buffer_q[299]``.
+Utilization at the top counts the partitions as macros. The final cell
+area is 423,595 um2 in the flow's count and 427,286 um2 in sign-off's.
+Global routing had no overflow (Metal2 28.0%, Metal3 32.9%). On the
+extracted wires the four partition pins arrive at 1.657 to 1.694 ns. The
+top's whole sign-off run passes on the final layout: setup +0.121 ns at
+the slow corner, hold +0.017 ns (shift mode, fast corner).
 
 ========================== ========= =========
 Stage                      Partition Top
@@ -561,9 +576,11 @@ Final report and GDS       46 s      1 min 6 s
 Peak memory                2.3 GB    1.0 GB
 ========================== ========= =========
 
-The top's placement, tree and global route ran at 4 threads beside the
-partition's sign-off, and the partition's ECO at 4 threads beside another
-run. Global routing at the top took 8 min 17 s before, most of it in the
+The top's column is its first routed pass (top_routed_1), whose
+placement, tree and global route ran at 4 threads beside the partition's
+sign-off, and the partition's ECO at 4 threads beside another run. In the
+second pass, at 8 threads, detailed routing took about 17 minutes and the
+top's ECO, which routes every wire again, about 25. Global routing at the top took 8 min 17 s before, most of it in the
 repair of the late output stage.
 
 The pictures are ``build/flow/LEVEL/LEVEL_placed.png`` and
@@ -572,22 +589,18 @@ The pictures are ``build/flow/LEVEL/LEVEL_placed.png`` and
 Open items
 ----------
 
-- The top is routed to GDS with its views, but its final timing misses.
-  Setup misses by 0.135 ns (TNS -0.304 ns) into ``u_stream_output``
-  (``m_axis_tdata[42]`` and others). Hold misses by 0.194 ns at the slow
-  corner (TNS -30.8 ns) and 0.066 ns at the fast corner at the row inputs
-  of the partitions (``u_partition1/row_data[94]`` and others), which
-  global routing had met. Detailed routing took 19 min 48 s, with a second
-  round for 50 antenna violations (55 diodes), and ended with no
-  violations. ``make check-clock`` and the top's sign-off have not been
-  run on it. Every top chain flushes on the final netlist.
-- The column east of ``u_partition3`` is still clocked 0.27 ns after the
-  mean of the top's registers at the slow corner (3.83 against 3.57 ns),
-  because even from high in the register tree the wire to the column is
-  long. Global routing meets timing with it, but a root fed from the trunk
-  near ``u_partition3`` would take most of it away.
-- The four partition taps spread by up to 0.19 ns at placement against
-  0.1 ns, because one padding buffer adds up to 0.19 ns. A smaller step
-  (``sg13g2_buf_1``, or wire) is needed.
-- The partition's sign-off run has no row in ``runs/signoff.csv`` yet.
-- The grid's static drop has not been analysed at the top.
+- Flat timing through both levels misses hold in shift mode by 0.096 ns
+  at the slow corner and 0.003 ns at the fast one, from the AXI4-Lite
+  inputs into ``u_config``. In shift mode those inputs count from the mean
+  ``clk_core`` arrival, and the ``clk_cfg`` registers hang below the gate,
+  on a path that shares only the root, so the derates take about 0.3 ns.
+  A delay cell behind each input's port buffer met the flow's checks but
+  was not carried to sign-off.
+- The input of ``clkbuf_6_56__f_clk_core_regs`` is at 504 ps at the slow
+  corner against the 0.4 ns clock-path limit. The ECO moved that leaf
+  buffer 1.1 mm to its only flop, so the long wire now lies ahead of it.
+  A chain of repeaters there, tried with the delay cells, left hold
+  -0.055 ns in the flow. The tree stage should not make such a leaf.
+- The column east of ``u_partition3`` keeps its own branch. The flops of
+  the stream column and the own registers meet within the skew limit, but
+  the branch's root is still fed from high in the register tree.

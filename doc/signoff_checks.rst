@@ -164,58 +164,39 @@ The reports are ``build/signoff/eoc_partition/report.json`` and
 Results
 -------
 
-We ran every check on what the flow had built: the partition routed to
-``6_final``, the top through global routing (``5_1_grt.odb``) with no final
-netlist, SPEF or GDS yet, and no signoff report of either level under
+We ran every check on the final layouts of both levels (the top as in
+run top_routed_2), with the signoff reports of both levels in
 ``build/signoff``.
 
 ================================ ======================================================= =========
 Run                              Result                                                  Verdict
 ================================ ======================================================= =========
-check-flat-timing                Top ``6_final.v`` missing, in all four sessions         FAIL
-check-flat-timing-partition      func slow: setup 0.424 ns, hold 0.118 ns                PASS
-                                 shift slow: setup 14.125 ns, hold 0.118 ns
-                                 func fast: setup 1.089 ns, hold 0.020 ns
-                                 shift fast: setup 14.489 ns, hold 0.020 ns
-check-flat-timing-grt            func slow: setup -0.389 ns, hold -0.186 ns              FAIL
-                                 shift slow: setup 22.355 ns, hold -0.188 ns
-                                 func fast: setup 1.853 ns, hold -0.200 ns
-                                 shift fast: setup 23.701 ns, hold -0.200 ns
+check-flat-timing                func slow: setup 0.312 ns, hold 0.069 ns                FAIL
+                                 shift slow: setup 22.135 ns, hold -0.096 ns
+                                 func fast: setup 1.861 ns, hold 0.007 ns
+                                 shift fast: setup 23.593 ns, hold -0.003 ns
 check-four-state                 Both levels, 16 cycles without X or Z                   PASS
-check-hold-buffers               Partition: 186 buffers, 3,037 of 365,280 um2, 0.83%     FAIL
-                                 Top ``6_final.odb`` missing
-(top at ``5_1_grt.odb``)         1,251 buffers, 20,349 of 415,380 um2, 4.90%             PASS
-check-channels                   ``3_place.odb``: three channels of 35.04 um, all R0,    PASS
+check-hold-buffers               Partition: 199 buffers, 3,250 of 365,589 um2, 0.89%    PASS
+                                 Top: 1,072 buffers, 17,505 of 423,595 um2, 4.13%
+check-channels                   ``6_final.odb``: three channels of 35.04 um, all R0,    PASS
                                  in order
-check-tm2-spacing                Top ``6_final.gds`` missing                             FAIL
-check-tm2-spacing-pdn            26 straps 10 um wide, 40 um apart, no marker            PASS
-check-clock-slew                 Partition, 5,153 pins, worst 183.0 ps (slow),           FAIL
-                                 148.7 ps (typ), 131.0 ps (fast), both modes
-                                 Top ``6_final.v`` missing
-(signoff's extracted SPEFs)      Partition, worst 198.6 ps (slow), 148.7 ps (typ),       PASS
-                                 119.9 ps (fast), both modes
-check-clock-slew-grt             25,343 pins, worst 1,717 ps (slow), 1,712 ps (typ),     FAIL
-                                 1,727 ps (fast), 29 to 33 pins over, both modes
-check-ir-sum                     ``build/signoff/eoc_partition/report.json`` missing     FAIL
-(partition's signoff report      Partition 0.129%, top report missing                    FAIL
-given)
+check-tm2-spacing                Top ``6_final.gds``, no marker                          PASS
+check-clock-slew                 Partition 5,153 pins, worst 181.8 ps (slow); top        FAIL
+                                 25,403 pins, one over: 504.2 ps (slow), 475.1 ps
+                                 (typical), 457.3 ps (fast) at
+                                 ``clkbuf_6_56__f_clk_core_regs/A``
+check-ir-sum                     0.129% + 0.129% = 0.258%                                PASS
 ================================ ======================================================= =========
 
-The flat run at global route is not a sign-off figure. The top's wires are
-estimated, and both of its worst paths lie inside the top: setup from
-``u_stream_output/read_index_q[0]`` to ``m_axis_tdata[7]``, hold on a scan
-input inside ``u_stream_output``. They agree with the flow's own report at
-that stage (setup -0.532 ns at slow, hold -0.196 ns at fast). The worst clock
-slews of the partition are at the SRAM clock pins (``A_CLK``) at the slow and
-typical corners.
-
-The clock slews over the limit at global route all lie in the top's own
-register tree (``clk_core_regs``), none in the trunk to the partitions. The
-worst are the seven leaf buffers on ``clknet_6_60__leaf_clk_core_regs``
-(about 1.7 ns at their inputs), a net of 0.41 pF and 3.9 kOhm in the
-estimate. Because the figure hardly changes with the corner, the wire
-dominates. The next 26 pins lie between 0.41 and 0.59 ns. Routed parasitics
-will move these numbers, so the check must be run again on the final top.
+The flat shift-mode hold misses all end in ``u_config`` (``state_q[0]``,
+``state_q[2]``, ``state_q[3]`` and ``s_axil_arready``) and start at the
+AXI4-Lite inputs. In shift mode those inputs count from the mean
+``clk_core`` arrival, and the ``clk_cfg`` registers behind them hang below
+the gate on a branch that shares only the root with the reference
+register, so the 5% derates weigh on both sides. The top's sign-off,
+which times the partitions by their views, passes the same paths. The
+clock slew miss is the input of the leaf buffer that the top's ECO moved
+1.1 mm to its only flop.
 
 Fault cases
 -----------
@@ -246,8 +227,4 @@ design. The others are small DEF and JSON files kept in the case folder.
 Not checked yet
 ---------------
 
-- Flat timing, hold buffers, TopMetal2 spacing and clock slew of the top
-  wait for its ``6_final`` netlist, SPEF, database and GDS.
-- The IR sum waits for signoff reports of both levels in ``build/signoff``.
-- The channel check ran on the placed top, which holds the partitions where
-  the floorplan put them. It should be run again on the final database.
+- The fault cases were last run on the layouts of the first routed pass.

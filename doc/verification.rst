@@ -227,11 +227,12 @@ that reaches them:
   held at 1. It only chooses which of two full pairs drains first, and the
   bank-pair proof (``a_one_waiting``, Formal verification) shows that two full
   pairs never wait at once.
-- ``rtl/top/eoc_config_slave.sv:128`` (``eoc_top``), the direction of a core
-  or partition request. The mixed accesses of the registers run pass with
-  it, as do the transfer and reset sweeps, and the check's own proof did not
-  finish. We found no access sequence that the interface allows in which it
-  shows.
+- ``rtl/top/eoc_config_slave.sv:128`` (``eoc_top``), ``request_write``
+  inverted where a core or partition request is issued. The mixed accesses
+  of the registers run pass with it, as do the transfer and reset sweeps,
+  and the check's own proof did not finish. We found no access sequence
+  that the interface allows in which it shows, and the reason is not
+  understood. It survived again in the sign-off run of the final top.
 
 Limits
 ------

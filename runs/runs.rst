@@ -17,10 +17,19 @@ partition_signoff_2          eoc_partition sign-off  +0.127   0        +0.003   
 top, first global route      eoc_top       grt       -0.532   -0.921   -0.196    0         n/a   415,380
 partition_signoff_3 (ECO)    eoc_partition sign-off  +0.199   0        +0.029    0         0     366,068
 top_routed_1, flow           eoc_top       routed    -0.135   -0.304   -0.066    0         0     407,369
+top_routed_1 sign-off groups eoc_top       sign-off  -0.177   n/a      -0.129    0         0     n/a
+top_routed_2, strip open     eoc_top       grt       stopped  n/a      n/a       overflow  n/a   n/a
+top_routed_2, global route   eoc_top       grt       +0.114   0        -0.010    0         n/a   416,419
+top_routed_2, first ECOs     eoc_top       ECO       -0.053   n/a      +0.019    0         0     n/a
+make_signoff_1 (0c4df1c)     eoc_top       sign-off  +0.070   0        +0.023    0         0     427,130
+top_routed_2, final          eoc_top       sign-off  +0.121   0        +0.017    0         0     427,286
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
-The top's hold at the slow corner is -0.194 ns in top_routed_1. Records:
-first_synthesis.rst, workload_buffering.rst, partition_signoff_1.rst,
-partition_signoff_2.rst, partition_signoff_3.rst, top_routed_1.rst.
-runs/signoff.csv holds the figures of partition_signoff_3, which the
-``record`` check compares against.
+The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
+sign-off rows of the top, hold is the worst of both modes at the fast
+corner. Records: first_synthesis.rst, workload_buffering.rst,
+partition_signoff_1.rst, partition_signoff_2.rst,
+partition_signoff_3.rst, top_routed_1.rst, top_routed_2.rst,
+make_signoff_1.rst, rtl_freeze.rst. runs/signoff.csv holds the figures of
+partition_signoff_3 and of the final top sign-off run (top_routed_2),
+which the ``record`` check compares against.

@@ -70,10 +70,72 @@ set gate_net [[[[ord::get_db_block] findInst [cfg_gate]] findITerm GCLK] getNet]
 set count [pads_for [expr {$registers - [cfg_register_arrival]}]]
 puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns: %d buffers" $registers [cfg_register_arrival] $count]
 add_clock_pads $gate_net [loads_of $gate_net] $count
-# The pads change nets that carry extracted parasitics, behind the timer's
-# back, and repair then stopped in OpenSTA's required-time search. The
-# layout is therefore extracted again before any repair.
-if {[info exists ::clock_eco_pad_count]} { extract_and_report "With the clock buffers" }
+# DISTANT CLOCK LEAVES
+# The tree builder left a few leaf buffers far from their sinks. One in the
+# gap west of partition 3 drove a single flop of the stream column 1.1 mm
+# away, with 393 ps at its clock pin at the typical corner against 150 ps.
+# Such a leaf buffer moves to the centre of its sinks. Trunk repeaters are
+# 600 um apart on purpose and stay.
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    if {[net_kind $net] ne "leaf"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} continue
+    set loads [loads_of $net]
+    lassign [$driver getLocation] driver_x driver_y
+    set xs {}
+    set ys {}
+    set farthest 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$farthest < 400 * [$block getDbUnitsPerMicron]} continue
+    $driver setLocation [expr {round([mean_of $xs])}] [expr {round([mean_of $ys])}]
+    dict unset before [$driver getName]
+    incr moved
+}
+puts "Clock buffers moved to their sinks: $moved"
+
+# PARTITION OUTPUTS
+# repair_design leaves the nets that a partition pin drives alone, and the
+# partition's drivers are sized for its 10 fF port load. Where the slew at
+# such a pin comes over 0.8 ns, its loads move behind a buffer at the pin.
+# Sign-off's slow corner reads the wires 12% heavier, and one net at
+# 0.99 ns here read 1.054 ns there.
+set output_buffers 0
+foreach inst [sorted_insts eoc_partition] {
+    set bottom [[$inst getBBox] yMin]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] < 0.8} continue
+        lassign [$iterm getAvgXY] found x y
+        set name "partition_output_buffer_[incr output_buffers]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+        $buffer setLocation $x [expr {$bottom - round(8.0 * [$block getDbUnitsPerMicron])}]
+        $buffer setPlacementStatus PLACED
+        set outer [odb::dbNet_create $block ${name}_net]
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            $load disconnect
+            $load connect $outer
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $outer
+    }
+}
+puts "Buffers at partition outputs: $output_buffers"
+
+# The pads and buffers change nets that carry extracted parasitics, behind
+# the timer's back, and repair then stopped in OpenSTA's required-time
+# search. The layout is therefore extracted again before any repair.
+if {[info exists ::clock_eco_pad_count] || $moved || $output_buffers} { extract_and_report "With the clock buffers" }
 puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns, partition pins %s" \
     [register_arrival] [cfg_register_arrival] [join [lmap inst [sorted_insts eoc_partition] {
         format %.3f [block_pin_arrival "[$inst getName]/clk_core"]

@@ -11,53 +11,66 @@ AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 ![eoc_top, routed](runs/layout.png)
 
-The design is **not signed off**. `eoc_partition` passes its whole `signoff` run
-(SIGNOFF PASS, runs/partition_signoff_3.rst, commit ba2f8eb). `eoc_top` is
-routed to GDS with no router violation, but after extraction it misses
-setup by 0.135 ns and hold by 0.194 ns (runs/top_routed_1.rst), and its
-whole `signoff` run and the flat timing across both levels have not been
-run on it yet, and its clock skew through both levels is over the 0.7 ns
-limit (runs/clock_table_top_routed_1.txt). Every open item stands in
-`signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS with
+their hand-off views. `eoc_partition` passes its whole `signoff` run
+(SIGNOFF PASS) in the working build and in a clean `make signoff`.
+`eoc_top` passes its whole `signoff` run on the final layout in the
+working build (runs/top_routed_2.rst), and the own checks of the plan
+pass there too, with the exceptions listed under Open items. The one
+`make signoff` from a clean checkout was made on the commit before the
+top's last ECO fixes and failed at the top (runs/make_signoff_1.rst). It
+has not been repeated on the final commit. RTL freeze is declared at commit
+d146d79 (runs/rtl_freeze.rst). Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run that made them (records in runs/). Bench, mutant and
-proof figures come from the RTL of commit dfe54d0, which later commits
-change only in their checks.
+coverage figures come from the frozen RTL.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.199 ns (slow), hold +0.029 ns (fast) | partition_signoff_3 |
-| Clock `clk_core`, top (flow's extracted report) | 7.2 ns, slack >= 0 | setup -0.135 ns (slow), hold -0.194 ns (slow), -0.066 ns (fast) | top_routed_1 |
-| Flat timing across both levels | slack >= 0 | not run on the routed top (-0.389 ns setup at global route, estimate) | doc/signoff_checks.rst |
-| Insertion delay, every sink, both levels | <= 5.1 ns | 3.16 ns (func) and 3.36 ns (shift) at most, slow corner | runs/clock_table_top_routed_1.txt |
-| Clock skew, both levels | <= 0.7 ns | **0.74 ns** func slow, **0.82 ns** func fast, **0.94 ns** shift slow; partition alone 0.23 ns | runs/clock_table_top_routed_1.txt |
+| Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.199 ns (slow), hold +0.029 ns (fast), SIGNOFF PASS | partition_signoff_3, make_signoff_1 |
+| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.121 ns (func, slow), hold +0.017 ns (shift, fast), SIGNOFF PASS | top_routed_2 |
+| Flat timing across both levels | slack >= 0 | func: setup +0.312 ns, hold +0.069 ns (slow), hold +0.007 ns (fast); shift: hold **-0.096 ns** (slow), **-0.003 ns** (fast) | top_routed_2 |
+| Insertion delay, every sink, both levels | <= 5.1 ns | 3.379 ns at most (slow), 1.744 ns (fast) | top_routed_2 |
+| Clock skew, both levels | <= 0.7 ns | 0.562 ns (slow), 0.419 ns (fast), both modes | top_routed_2 |
+| Partition clock pins | one budget of 2.0 ns for all four | 1.651 ns at the slow corner, spread 0.030 ns | top_routed_2 |
 | Partition utilization | near 52% | 51.9% (core 1041.6 x 1043.3 um) | partition_signoff_3 |
-| Channels between partitions | <= 50 um | 35.04 um, all R0, in order | check-channels on the placed top |
-| Hold buffers | < 10% of cell area | partition 0.83%; top 4.9% at global route | doc/signoff_checks.rst |
-| Static IR drop | <= 1.5% each level | partition 0.13%; top not run | partition_signoff_3 |
-| Clock-path slew | <= 0.4 ns (SDC) | partition 199 ps worst; top not measured | doc/signoff_checks.rst |
+| Outlines | from 52% utilization | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze |
+| Channels between partitions | <= 50 um | 35.04 um, all R0, in order | top_routed_2 |
+| Hold buffers | < 10% of cell area | partition 0.89%, top 4.13% | top_routed_2 |
+| Static IR drop | <= 1.5% each level, 3% in all | partition 0.13%, top 0.13%, sum 0.258% | top_routed_2 |
+| Clock-path slew | <= 0.4 ns (SDC) | partition 182 ps; top **504 ps** at one clock buffer input, every other clock pin within | top_routed_2 |
+| TopMetal2 spacing (TM2.bR) | >= 5 um | no marker in the top's GDS | top_routed_2 |
 | Stream throughput | >= 1.9 records a cycle | 1.9966, no record dropped | bench `test=workload` |
 | Partition cells | about 14,000 | 16,306 synthesized (15,248 without buffers) at `ROW_FIFO_DEPTH` 1 | partition_signoff_3 |
-| Top cells | about 10,000 | 16,420 synthesized before the equal relays (runs/first_synthesis.rst) | cell counts |
-| Mutants caught, all / control | 85% / 70% | partition 97% / 95%; top 97% / 95% | partition_signoff_3; bench mutant run |
-| Coverage, lines / branches | 90% / 90% | partition 99.7% / 97.2%; top 99.6% / 97.5% | partition_signoff_3; bench mutant run |
-| DRC and LVS | clean | partition clean; top not run | partition_signoff_3 |
-| Scan chains | every chain flushes | 4 chains, 3,887 to 3,892 flops at the top, all flush | scan flush on the final netlists |
+| Top cells | about 10,000 | 18,833 synthesized | top_routed_2 |
+| Mutants caught, all / control | 85% / 70% | partition 97% / 95%; top 97% / 95% | top_routed_2 |
+| Coverage, lines / branches | 90% / 90% | partition 99.7% / 97.2%; top 99.6% / 97.5% | partition_signoff_3; top_routed_2 |
+| DRC and LVS | clean | both levels clean | top_routed_2 |
+| Scan chains | every chain flushes | 4 chains at both levels, all flush | top_routed_2 |
 
 ## Open items
 
-- The top's final setup misses end in the stream output registers and its
-  hold misses at the partitions' row inputs. Their cause is not found yet.
-- Through both levels the clock skew is 0.74 to 0.94 ns against 0.7 ns,
-  and the four partition pins arrive 1.34 to 1.64 ns after the root (0.30
-  ns spread against 0.1 ns), earlier than the 2.0 ns budget.
-- The top's whole `signoff` run, flat timing, and the own checks that read
-  the top's final layout are not run.
+- `make signoff` from a clean checkout has been run once, on commit
+  0c4df1c, before the top's last ECO fixes. It gave SIGNOFF PASS for the
+  partition and SIGNOFF FAIL for the top on one slew, one clock pin and
+  the missing record, and two own checks failed there (flat timing and
+  clock slew). Those are closed on the final commit in the working build,
+  but the clean run has not been repeated.
+- Flat timing through both levels misses hold in shift mode by 0.096 ns
+  at the slow corner and 0.003 ns at the fast one, on the AXI4-Lite
+  inputs into the `clk_cfg` registers of `u_config`. The partition views
+  pass these paths, and so does the top's sign-off. A delay cell behind
+  each input's port buffer was tried in the ECO but not carried to
+  sign-off (runs/top_routed_2.rst).
+- One clock buffer input, `clkbuf_6_56__f_clk_core_regs/A`, is at 504 ps
+  at the slow corner against the SDC's 0.4 ns clock-path limit, because
+  the ECO moved that leaf buffer 1.1 mm to its only flop. A chain of
+  repeaters instead left hold -0.055 ns in the flow and was not kept.
 - Four mutants survive at the bench (doc/verification.rst, Mutant check).
-  One of them, in the configuration slave, is not explained.
-- RTL freeze is not declared yet.
+  One of them, the direction of a configuration request inverted in
+  `eoc_config_slave`, is not explained.
 
 ## Documents
 
