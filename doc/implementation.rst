@@ -479,16 +479,26 @@ with these differences.
   brought up to the partitions' flops on the extracted wires, by plain
   buffers at the root of each branch (about 0.11 ns each at the slow
   corner). The tree stage leaves them a little early on purpose.
-- A clock leaf buffer whose sinks lie more than 400 um away moves to their
-  centre. The tree builder had left one in the gap west of partition 3
-  driving a single flop of the stream column 1.1 mm away, 393 ps at its
-  clock pin at the typical corner against sign-off's 150 ps.
+- A clock leaf net whose sinks lie more than 400 um from its buffer gets
+  the trunk's repeaters, at most 600 um apart, from the buffer to the
+  centre of its sinks. The tree builder had left one buffer in the gap
+  west of partition 3 driving a single flop of the stream column 1.1 mm
+  away, 393 ps at its clock pin at the typical corner against sign-off's
+  150 ps. Moved to the flop, the buffer took 504 ps at its own input. The
+  net of the ``clk_cfg`` gate is left out, since a chain there, added after
+  the ``clk_cfg`` registers were balanced, cost 0.055 ns of hold.
 - ``repair_design`` leaves the nets that a partition pin drives alone, and
   the partition's drivers are sized for its 10 fF port load. Where the
   slew at such a pin is over 0.8 ns, its loads move behind a
   ``sg13g2_buf_4`` at the pin. Sign-off's slow corner reads the wires 12%
   heavier than the flow's extraction, and one such net at 0.99 ns in the
   flow read 1.054 ns there.
+- Each AXI4-Lite input gets a ``sg13g2_dlygate4sd3_1`` behind its port
+  buffer (57 cells). In shift mode those inputs count from the mean
+  ``clk_core`` arrival, while the ``clk_cfg`` registers behind them hang
+  below the gate on a branch that shares only the root, and flat timing
+  through both levels read hold -0.100 ns there at the slow corner. The
+  inputs have 6.5 ns of the 14.4 ns ``clk_cfg`` period.
 - The blockage over the row-buffer strip and the don't-touch marks of the
   row nets are lifted, so that hold buffers of the row inputs can stand
   next to the port buffers.
@@ -551,30 +561,31 @@ Stage           Setup WNS  Setup TNS  Hold WNS   Hold WNS   Utilization
 Placement       +0.346     0          -0.532     -0.306     87.0%
 Clock tree      +0.142     0          -0.085     -0.330     87.6%
 Global route    +0.114     0          +0.106     -0.010     87.7%
-Final (ECO)     +0.116     0          +0.060     +0.013     87.8%
+Final (ECO)     +0.099     0          +0.056     +0.013     87.8%
 =============== ========== ========== ========== ========== ============
 
 Utilization at the top counts the partitions as macros. The final cell
-area is 423,595 um2 in the flow's count and 427,286 um2 in sign-off's.
+area is 424,617 um2 in the flow's count.
 Global routing had no overflow (Metal2 28.0%, Metal3 32.9%). On the
 extracted wires the four partition pins arrive at 1.657 to 1.694 ns. The
-top's whole sign-off run passes on the final layout: setup +0.121 ns at
-the slow corner, hold +0.017 ns (shift mode, fast corner).
+top's whole sign-off run passes on the final layout (SIGNOFF PASS, setup
++0.128 ns at the slow corner, hold +0.033 ns at the fast corner, IR drop
+0.13%).
 
-========================== ========= =========
-Stage                      Partition Top
-========================== ========= =========
-Synthesis                  10 s      12 s
-Floorplan and grid         7 s       3 s
-Global placement           43 s      3 min 43 s
-Repair and detailed place  12 s      42 s
-Clock tree and repair      19 s      1 min 49 s
-Global route               70 s      2 min 16 s
-Detailed route             6 min 55 s 19 min 48 s
+========================== =========== ===========
+Stage                      Partition   Top
+========================== =========== ===========
+Synthesis                  10 s        12 s
+Floorplan and grid         7 s         3 s
+Global placement           43 s        3 min 43 s
+Repair and detailed place  12 s        42 s
+Clock tree and repair      19 s        1 min 49 s
+Global route               70 s        2 min 16 s
+Detailed route             6 min 55 s  19 min 48 s
 ECO                        11 min 32 s
-Final report and GDS       46 s      1 min 6 s
-Peak memory                2.3 GB    1.0 GB
-========================== ========= =========
+Final report and GDS       46 s        1 min 6 s
+Peak memory                2.3 GB      1.0 GB
+========================== =========== ===========
 
 The top's column is its first routed pass (top_routed_1), whose
 placement, tree and global route ran at 4 threads beside the partition's
@@ -589,18 +600,11 @@ The pictures are ``build/flow/LEVEL/LEVEL_placed.png`` and
 Open items
 ----------
 
-- Flat timing through both levels misses hold in shift mode by 0.096 ns
-  at the slow corner and 0.003 ns at the fast one, from the AXI4-Lite
-  inputs into ``u_config``. In shift mode those inputs count from the mean
-  ``clk_core`` arrival, and the ``clk_cfg`` registers hang below the gate,
-  on a path that shares only the root, so the derates take about 0.3 ns.
-  A delay cell behind each input's port buffer met the flow's checks but
-  was not carried to sign-off.
-- The input of ``clkbuf_6_56__f_clk_core_regs`` is at 504 ps at the slow
-  corner against the 0.4 ns clock-path limit. The ECO moved that leaf
-  buffer 1.1 mm to its only flop, so the long wire now lies ahead of it.
-  A chain of repeaters there, tried with the delay cells, left hold
-  -0.055 ns in the flow. The tree stage should not make such a leaf.
+- ``make signoff`` from a clean checkout has not been run on the final
+  commit. Its one run, on the commit before the top's last ECO fixes,
+  failed at the top (runs/make_signoff_1.rst).
 - The column east of ``u_partition3`` keeps its own branch. The flops of
   the stream column and the own registers meet within the skew limit, but
   the branch's root is still fed from high in the register tree.
+- The tree stage can leave a clock leaf buffer far from its sinks. The ECO
+  gives such a net repeaters, but the tree stage should not make it.

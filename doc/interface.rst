@@ -148,8 +148,8 @@ Type        Bits     Fields
                      partition sends bits 15:14 as 0 and the top fills them in.
             24:16    Row.
 1 header    15:0     Frame number.
-2 trailer   see below
-3 padding            ``32'h6000_0000``. Only in bits 63:32 of a frame's last beat.
+2 trailer            See below.
+3 padding            ``32'h6000_0000``, only in bits 63:32 of a frame's last beat.
 =========== ======== ==================================================================
 
 A partition sends, for each frame that it stores, one header word (type 1,

@@ -168,35 +168,34 @@ We ran every check on the final layouts of both levels (the top as in
 run top_routed_2), with the signoff reports of both levels in
 ``build/signoff``.
 
-================================ ======================================================= =========
-Run                              Result                                                  Verdict
-================================ ======================================================= =========
-check-flat-timing                func slow: setup 0.312 ns, hold 0.069 ns                FAIL
-                                 shift slow: setup 22.135 ns, hold -0.096 ns
-                                 func fast: setup 1.861 ns, hold 0.007 ns
-                                 shift fast: setup 23.593 ns, hold -0.003 ns
-check-four-state                 Both levels, 16 cycles without X or Z                   PASS
-check-hold-buffers               Partition: 199 buffers, 3,250 of 365,589 um2, 0.89%    PASS
-                                 Top: 1,072 buffers, 17,505 of 423,595 um2, 4.13%
-check-channels                   ``6_final.odb``: three channels of 35.04 um, all R0,    PASS
-                                 in order
-check-tm2-spacing                Top ``6_final.gds``, no marker                          PASS
-check-clock-slew                 Partition 5,153 pins, worst 181.8 ps (slow); top        FAIL
-                                 25,403 pins, one over: 504.2 ps (slow), 475.1 ps
-                                 (typical), 457.3 ps (fast) at
-                                 ``clkbuf_6_56__f_clk_core_regs/A``
-check-ir-sum                     0.129% + 0.129% = 0.258%                                PASS
-================================ ======================================================= =========
+================== ========================================================== =======
+Run                Result                                                     Verdict
+================== ========================================================== =======
+check-flat-timing  func slow: setup 0.271 ns, hold 0.081 ns                   PASS
+                   shift slow: setup 22.138 ns, hold 0.081 ns
+                   func fast: setup 1.861 ns, hold 0.012 ns
+                   shift fast: setup 23.594 ns, hold 0.012 ns
+check-four-state   Both levels, 16 cycles without X or Z                      PASS
+check-hold-buffers Partition: 199 buffers, 3,250 of 365,589 um2, 0.89%        PASS
+                   Top: 1,129 buffers, 18,436 of 424,617 um2, 4.34%
+check-channels     ``6_final.odb``: three channels of 35.04 um, all R0,       PASS
+                   in order
+check-tm2-spacing  Top ``6_final.gds``, no marker                             PASS
+check-clock-slew   Partition 5,153 pins, worst 181.8 ps (slow); top           PASS
+                   25,407 pins, worst 226.9 ps (slow), 203.3 ps (typical)
+check-ir-sum       0.129% + 0.130% = 0.259% of the supply                     PASS
+================== ========================================================== =======
 
-The flat shift-mode hold misses all end in ``u_config`` (``state_q[0]``,
-``state_q[2]``, ``state_q[3]`` and ``s_axil_arready``) and start at the
-AXI4-Lite inputs. In shift mode those inputs count from the mean
-``clk_core`` arrival, and the ``clk_cfg`` registers behind them hang below
-the gate on a branch that shares only the root with the reference
-register, so the 5% derates weigh on both sides. The top's sign-off,
-which times the partitions by their views, passes the same paths. The
-clock slew miss is the input of the leaf buffer that the top's ECO moved
-1.1 mm to its only flop.
+The layout one ECO earlier failed two of them. Flat timing read hold
+-0.096 ns in shift mode at the slow corner from the AXI4-Lite inputs into
+``u_config``, where the top's sign-off, which times the partitions by their
+views, passed. In shift mode those inputs count from the mean ``clk_core``
+arrival, and the ``clk_cfg`` registers behind them hang below the gate on a
+branch that shares only the root with the reference register, so the 5%
+derates weigh on both sides. The clock slew check found 504 ps at the
+input of a leaf buffer that the ECO had moved 1.1 mm to its only flop. The
+ECO now adds delay cells at those inputs and repeaters on such a leaf net
+(Implementation, Top ECO).
 
 Fault cases
 -----------

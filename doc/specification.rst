@@ -350,27 +350,27 @@ Every sink, both levels, both modes             at most 5.1 ns, skew at most 0.7
 - One set of partition constraints serves all four copies and carries the
   2.0 ns root-to-pin budget as source latency.
 
-Measured on the routed layouts of both levels (runs/top_routed_1.rst and
+Measured on the routed layouts of both levels (runs/top_routed_2.rst and
 the clock table beside it):
 
 =============================================== ====================== ===================
 Segment                                         Slow corner            Fast corner
 =============================================== ====================== ===================
-Partition pin to its flops                      1.30 to 1.52 ns        0.58 to 0.72 ns
-Partition pin to its SRAM clock pins            1.36 to 1.38 ns
-Root to each partition's pin                    1.34 to 1.64 ns        0.66 to 0.75 ns
-Root to the top's ``clk_core`` registers        2.42 to 2.93 ns        1.13 to 1.46 ns
-Root to the top's ``clk_cfg`` registers         2.91 to 2.98 ns        1.89 to 1.95 ns
-Every sink, func mode                           at most 3.16 ns,       at most 1.95 ns,
-                                                skew 0.74 ns           skew 0.82 ns
-Every sink, shift mode                          at most 3.36 ns,       at most 1.54 ns,
-                                                skew 0.94 ns           skew 0.40 ns
+Partition pin to its flops                      1.30 to 1.52 ns        0.59 to 0.74 ns
+Partition pin to its SRAM clock pins            1.36 to 1.38 ns        0.63 to 0.65 ns
+Root to each partition's pin                    1.63 to 1.66 ns        0.83 to 0.85 ns
+Root to the top's ``clk_core`` registers        2.81 to 3.41 ns        1.32 to 1.70 ns
+Root to the top's ``clk_cfg`` registers         3.19 to 3.21 ns        1.44 to 1.46 ns
+Every sink, both modes                          at most 3.41 ns,       at most 1.70 ns,
+                                                skew 0.60 ns           skew 0.38 ns
 =============================================== ====================== ===================
 
-Insertion is well within 5.1 ns, but the skew limit is missed and the
-partition pins arrive earlier than the 2.0 ns budget, with a spread of 0.30
-ns against 0.1 ns. The trunk and the top's branches are still to be
-balanced.
+Insertion is well within 5.1 ns and the skew within 0.7 ns. The four
+partition pins arrive within 0.031 ns of each other, 0.36 ns earlier than
+the 2.0 ns budget, which the partition's port timing does not depend on.
+The top's trunk is an H of equal arms from the middle of the band rather
+than a spine with padded taps (Implementation, Clock trees).
+
 - ``clk_cfg`` comes from a clock gate with test enable on ``clk_core``,
   opened every second cycle by a toggle register and held open in scan mode,
   so both modes reach the ``clk_cfg`` registers through the same cells.

@@ -22,7 +22,8 @@ top_routed_2, strip open     eoc_top       grt       stopped  n/a      n/a      
 top_routed_2, global route   eoc_top       grt       +0.114   0        -0.010    0         n/a   416,419
 top_routed_2, first ECOs     eoc_top       ECO       -0.053   n/a      +0.019    0         0     n/a
 make_signoff_1 (0c4df1c)     eoc_top       sign-off  +0.070   0        +0.023    0         0     427,130
-top_routed_2, final          eoc_top       sign-off  +0.121   0        +0.017    0         0     427,286
+top_routed_2, ECO 4 fixes    eoc_top       sign-off  +0.121   0        +0.017    0         0     427,286
+top_routed_2, final          eoc_top       sign-off  +0.128   0        +0.033    0         0     428,280
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the

@@ -15,16 +15,16 @@ eoc_partition,timed_endpoints,21862
 eoc_partition,wire_length_um,1.20321e+06
 eoc_top,bench_cycles,7147
 eoc_top,bench_stream_records_per_cycle,1.9966
-eoc_top,cell_area_um2,427286
+eoc_top,cell_area_um2,428280
 eoc_top,core_area_um2,5.87212e+06
 eoc_top,die_area_um2,6.0042e+06
 eoc_top,excepted_endpoints,8
 eoc_top,exceptions,6
-eoc_top,hold_slack_ns,0.01716
+eoc_top,hold_slack_ns,0.032554
 eoc_top,max_delays_ns,2
 eoc_top,period_ns,7.2
-eoc_top,power_mw,236.119
-eoc_top,setup_slack_ns,0.121485
+eoc_top,power_mw,236.176
+eoc_top,setup_slack_ns,0.128429
 eoc_top,synth_cells,18833
 eoc_top,timed_endpoints,22823
-eoc_top,wire_length_um,1.95124e+06
+eoc_top,wire_length_um,1.95353e+06

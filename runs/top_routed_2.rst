@@ -76,83 +76,65 @@ Failed attempts on the way
   into ``u_config/state_q[2]``. The ECO now moves distant leaf buffers to
   their sinks and buffers partition outputs whose slew is over 0.8 ns.
   This is the final layout.
-- Two further ECOs on the final layout were not kept. A delay cell behind
-  each of the 57 AXI4-Lite input port buffers met the flow's checks
-  (setup +0.093 ns, hold +0.019 ns) but was not carried to sign-off for
-  want of time. A chain of repeaters in place of the moved leaf buffer,
-  together with those delay cells, ended with hold -0.055 ns in the flow's
-  extraction. The database was set back to the final layout.
+- On that layout the top passed its whole sign-off run, but flat timing
+  still read hold -0.096 ns in shift mode at the slow corner, and the own
+  clock slew check found the moved leaf buffer's input at 504 ps against
+  0.4 ns: the 1.1 mm wire now lay ahead of it. A delay cell behind each of
+  the 57 AXI4-Lite input port buffers met the flow's checks (setup
+  +0.093 ns, hold +0.019 ns). Repeaters in place of the move, on both
+  distant leaf nets, ended with hold -0.055 ns in the flow's extraction,
+  because one of the two nets fed the ``clk_cfg`` gate, whose registers
+  had been balanced before. The final ECO gives repeaters only to the
+  leaf net of the stream column's flop, with the delay cells.
 
-Figures
--------
-
-Flow's own reports, func mode, 8 threads.
-
-=================== ============ ============== ==============
-Stage               Setup slow   Hold slow      Hold fast
-=================== ============ ============== ==============
-placement           +0.346       -0.532         -0.306
-clock tree          +0.142       -0.085         -0.330
-global route        +0.114       +0.106         -0.010
-before the ECO      +0.121       -0.197 (worst of both corners)
-=================== ============ ============== ==============
-
-Global route had no overflow (Metal2 28.0%, Metal3 32.9%). On the
-extracted wires before the ECO the four partition pins arrived at 1.657 to
-1.694 ns (spread 0.037 ns), the partitions' flops at 3.114 ns on average,
-the own registers at 2.670 ns and the ``clk_cfg`` registers at 3.004 ns.
-Four buffers brought the own registers to 3.049 ns.
-
-The final ECO moved two leaf buffers, put 16 buffers at partition outputs,
-four clock buffers at the own registers' root and 172 hold buffers, and
-changed 479 cells in all. It ended with setup +0.116 ns and hold +0.013 ns
-in the flow's extraction and no slew, capacitance or fanout miss.
+The final ECO gave one clock leaf net two repeaters, put 16 buffers at
+partition outputs, 57 delay cells at the AXI4-Lite inputs, four clock
+buffers at the own registers' root and 172 hold buffers, and changed 536
+cells in all. It ended with setup +0.099 ns and hold +0.013 ns in the
+flow's extraction and no slew, capacitance or fanout miss.
 
 =================== ============ ============== ==============
 Stage               Setup slow   Hold slow      Hold fast
 =================== ============ ============== ==============
-final, flow         +0.116       +0.060         +0.013
-sign-off, func      +0.121       +0.088         +0.020
-sign-off, shift     +22.399      +0.039         +0.017
+final, flow         +0.099       +0.056         +0.013
+sign-off, func      +0.128       +0.101         +0.033
+sign-off, shift     +22.393      +0.101         +0.033
 =================== ============ ============== ==============
 
 Sign-off
 --------
 
-``signoff run signoff/eoc_top.toml -j 8 --record`` on the final layout::
+``signoff run signoff/eoc_top.toml -j 10 --record`` on the final layout::
 
     SIGNOFF PASS eoc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Clock skew at the port registers 0.623 ns, IR drop 0.13% on VDD and
+Clock skew at the port registers 0.640 ns, IR drop 0.13% on VDD and
 0.07% on VSS, DRC and LVS clean (the partitions and the SRAMs as black
-boxes, the partition's own run passed), mutants 29 of 30 and 19 of 20,
-coverage 99.6% of lines and 97.5% of branches. The figures stand in
-``runs/signoff.csv``. The partition's whole run passed again on the same
-partition build (29 checks).
+boxes, the partition's own run passed on the same partition build), cell
+area 428,280 um2, mutants 29 of 30 and 19 of 20, coverage 99.6% of lines
+and 97.5% of branches. DRC took 20 minutes of the 21-minute run. The
+figures stand in ``runs/signoff.csv``.
 
 Own checks on the final layout
 ------------------------------
 
-======================= ==================================================== =======
-Check                   Result                                               Verdict
-======================= ==================================================== =======
-check-scan              Every chain of both levels flushes                   PASS
-check-clock             Insertion at most 3.379 ns (slow), 1.744 ns (fast);  PASS
-                        skew 0.562 ns and 0.419 ns; pins spread 0.030 ns
-check-flat-timing       func: +0.312 / +0.069 ns (slow), +1.861 / +0.007 ns  FAIL
-                        (fast); shift hold -0.096 ns (slow), -0.003 ns (fast)
-check-four-state        No control output X or Z, both levels                PASS
-check-hold-buffers      Partition 0.89%, top 4.13%                           PASS
-check-channels          35.04 um, all R0, in order                           PASS
-check-tm2-spacing       No marker                                            PASS
-check-clock-slew        504.2 ps at ``clkbuf_6_56__f_clk_core_regs/A``       FAIL
-                        (slow), 475.1 ps (typical), 457.3 ps (fast)
-check-ir-sum            0.129% + 0.129% = 0.258%                             PASS
-======================= ==================================================== =======
+================== ======================================================== =======
+Check              Result                                                   Verdict
+================== ======================================================== =======
+check-scan         Every chain of both levels flushes                       PASS
+check-clock        Insertion at most 3.410 ns (slow), 1.698 ns (fast);      PASS
+                   skew 0.596 ns and 0.376 ns; pins spread 0.031 ns
+check-flat-timing  func: +0.271 / +0.081 ns (slow), +1.861 / +0.012 ns      PASS
+                   (fast); shift hold +0.081 ns (slow), +0.012 ns (fast)
+check-four-state   No control output X or Z, both levels                    PASS
+check-hold-buffers Partition 0.89%, top 4.34%                               PASS
+check-channels     35.04 um, all R0, in order                               PASS
+check-tm2-spacing  No marker                                                PASS
+check-clock-slew   Top 25,407 pins, worst 226.9 ps (slow), 203.3 ps         PASS
+                   (typical); partition 181.8 ps
+check-ir-sum       0.129% + 0.130% = 0.259%                                 PASS
+================== ======================================================== =======
 
-The flat shift-mode hold misses end in ``u_config/state_q[0,2,3]`` and
-``s_axil_arready``, from the AXI4-Lite inputs. In shift mode those inputs
-count from the mean ``clk_core`` arrival, while the ``clk_cfg`` registers
-hang below the gate with the 5% derates on a path that shares only the
-root. The clock slew miss is the input of the leaf buffer that the ECO
-moved to its flop: the 1.1 mm wire now lies ahead of the buffer.
+The layout before the last ECO (the one of make_signoff_1 with the first
+two fixes) had passed the top's sign-off as well, with setup +0.121 ns and
+hold +0.017 ns, and failed flat timing and clock slew as described above.

@@ -74,9 +74,12 @@ add_clock_pads $gate_net [loads_of $gate_net] $count
 # The tree builder left a few leaf buffers far from their sinks. One in the
 # gap west of partition 3 drove a single flop of the stream column 1.1 mm
 # away, with 393 ps at its clock pin at the typical corner against 150 ps.
-# Such a leaf buffer moves to the centre of its sinks. Trunk repeaters are
-# 600 um apart on purpose and stay.
-set moved 0
+# Moved to the flop, the buffer took 504 ps at its own input instead. Such
+# a leaf net now gets the trunk's repeaters, at most 600 um apart, from its
+# buffer to the centre of its sinks. The net of the clk_cfg gate is left
+# out: the clk_cfg registers are balanced by then, and a chain there cost
+# 0.055 ns of hold after routing.
+set chained 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
     if {[net_kind $net] ne "leaf"} continue
@@ -87,18 +90,21 @@ foreach net [$block getNets] {
     set xs {}
     set ys {}
     set farthest 0
+    set gated 0
     foreach iterm $loads {
         lassign [$iterm getAvgXY] found x y
         lappend xs $x
         lappend ys $y
         set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { set gated 1 }
     }
-    if {$farthest < 400 * [$block getDbUnitsPerMicron]} continue
-    $driver setLocation [expr {round([mean_of $xs])}] [expr {round([mean_of $ys])}]
-    dict unset before [$driver getName]
-    incr moved
+    if {$farthest < 400 * [$block getDbUnitsPerMicron] || $gated} continue
+    foreach iterm $loads { $iterm disconnect }
+    set end [trunk_chain $net $driver_x $driver_y [expr {round([mean_of $xs])}] [expr {round([mean_of $ys])}] \
+        "clock_leaf_repeater[incr chained]"]
+    foreach iterm $loads { $iterm connect $end }
 }
-puts "Clock buffers moved to their sinks: $moved"
+puts "Clock leaf nets given repeaters: $chained"
 
 # PARTITION OUTPUTS
 # repair_design leaves the nets that a partition pin drives alone, and the
@@ -132,10 +138,41 @@ foreach inst [sorted_insts eoc_partition] {
 }
 puts "Buffers at partition outputs: $output_buffers"
 
+# CONFIGURATION INPUTS
+# In shift mode the AXI4-Lite inputs count from the mean clk_core arrival,
+# while the clk_cfg registers behind them hang below the gate. Flat timing
+# through both levels read hold -0.10 ns there at the slow corner, where the
+# partition views pass. Each such input gets a delay cell behind its port
+# buffer. The inputs have 6.5 ns of the 14.4 ns clk_cfg period.
+set delay_cells 0
+foreach bterm [$block getBTerms] {
+    if {![string match s_axil_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    set port_loads [loads_of [$bterm getNet]]
+    if {[llength $port_loads] != 1} continue
+    set port_buffer [[lindex $port_loads 0] getInst]
+    if {![is_buffer $port_buffer]} continue
+    set net [[$port_buffer findITerm X] getNet]
+    set loads [loads_of $net]
+    if {![llength $loads]} continue
+    lassign [$port_buffer getLocation] x y
+    set name "config_delay_[incr delay_cells]"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $inner
+}
+puts "Delay cells at configuration inputs: $delay_cells"
+
 # The pads and buffers change nets that carry extracted parasitics, behind
 # the timer's back, and repair then stopped in OpenSTA's required-time
 # search. The layout is therefore extracted again before any repair.
-if {[info exists ::clock_eco_pad_count] || $moved || $output_buffers} { extract_and_report "With the clock buffers" }
+if {[info exists ::clock_eco_pad_count] || $chained || $output_buffers || $delay_cells} { extract_and_report "With the clock buffers" }
 puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns, partition pins %s" \
     [register_arrival] [cfg_register_arrival] [join [lmap inst [sorted_insts eoc_partition] {
         format %.3f [block_pin_arrival "[$inst getName]/clk_core"]

@@ -11,16 +11,15 @@ AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 ![eoc_top, routed](runs/layout.png)
 
-The design is **not signed off**. Both levels are routed to GDS with
-their hand-off views. `eoc_partition` passes its whole `signoff` run
-(SIGNOFF PASS) in the working build and in a clean `make signoff`.
-`eoc_top` passes its whole `signoff` run on the final layout in the
-working build (runs/top_routed_2.rst), and the own checks of the plan
-pass there too, with the exceptions listed under Open items. The one
-`make signoff` from a clean checkout was made on the commit before the
-top's last ECO fixes and failed at the top (runs/make_signoff_1.rst). It
-has not been repeated on the final commit. RTL freeze is declared at commit
-d146d79 (runs/rtl_freeze.rst). Every open item stands in `signoff/pending`.
+The design is **not signed off**, because the one `make signoff` from a
+clean checkout was made on the commit before the top's last ECO fixes and
+failed at the top (runs/make_signoff_1.rst). On the final commit, in the
+working build, both levels pass their whole `signoff` run (SIGNOFF PASS,
+runs/top_routed_2.rst and partition_signoff_3) and every own check of the
+plan passes, flat timing and the clock table through both levels
+included. Both levels are routed to GDS with their hand-off views. RTL
+freeze is declared at commit d146d79 (runs/rtl_freeze.rst). Every open
+item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,22 +29,22 @@ coverage figures come from the frozen RTL.
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.199 ns (slow), hold +0.029 ns (fast), SIGNOFF PASS | partition_signoff_3, make_signoff_1 |
-| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.121 ns (func, slow), hold +0.017 ns (shift, fast), SIGNOFF PASS | top_routed_2 |
-| Flat timing across both levels | slack >= 0 | func: setup +0.312 ns, hold +0.069 ns (slow), hold +0.007 ns (fast); shift: hold **-0.096 ns** (slow), **-0.003 ns** (fast) | top_routed_2 |
-| Insertion delay, every sink, both levels | <= 5.1 ns | 3.379 ns at most (slow), 1.744 ns (fast) | top_routed_2 |
-| Clock skew, both levels | <= 0.7 ns | 0.562 ns (slow), 0.419 ns (fast), both modes | top_routed_2 |
-| Partition clock pins | one budget of 2.0 ns for all four | 1.651 ns at the slow corner, spread 0.030 ns | top_routed_2 |
+| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.128 ns (slow), hold +0.033 ns (fast), both modes, SIGNOFF PASS | top_routed_2 |
+| Flat timing across both levels | slack >= 0 | setup +0.271 ns, hold +0.081 ns (slow); hold +0.012 ns (fast); both modes | top_routed_2 |
+| Insertion delay, every sink, both levels | <= 5.1 ns | 3.410 ns at most (slow), 1.698 ns (fast) | top_routed_2 |
+| Clock skew, both levels | <= 0.7 ns | 0.596 ns (slow), 0.376 ns (fast), both modes | top_routed_2 |
+| Partition clock pins | one budget of 2.0 ns for all four | 1.642 ns at the slow corner, spread 0.031 ns | top_routed_2 |
 | Partition utilization | near 52% | 51.9% (core 1041.6 x 1043.3 um) | partition_signoff_3 |
 | Outlines | from 52% utilization | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze |
 | Channels between partitions | <= 50 um | 35.04 um, all R0, in order | top_routed_2 |
-| Hold buffers | < 10% of cell area | partition 0.89%, top 4.13% | top_routed_2 |
-| Static IR drop | <= 1.5% each level, 3% in all | partition 0.13%, top 0.13%, sum 0.258% | top_routed_2 |
-| Clock-path slew | <= 0.4 ns (SDC) | partition 182 ps; top **504 ps** at one clock buffer input, every other clock pin within | top_routed_2 |
+| Hold buffers | < 10% of cell area | partition 0.89%, top 4.34% | top_routed_2 |
+| Static IR drop | <= 1.5% each level, 3% in all | partition 0.13%, top 0.13%, sum 0.259% | top_routed_2 |
+| Clock-path slew | <= 0.4 ns (SDC) | partition 182 ps, top 227 ps (slow) | top_routed_2 |
 | TopMetal2 spacing (TM2.bR) | >= 5 um | no marker in the top's GDS | top_routed_2 |
 | Stream throughput | >= 1.9 records a cycle | 1.9966, no record dropped | bench `test=workload` |
 | Partition cells | about 14,000 | 16,306 synthesized (15,248 without buffers) at `ROW_FIFO_DEPTH` 1 | partition_signoff_3 |
 | Top cells | about 10,000 | 18,833 synthesized | top_routed_2 |
-| Mutants caught, all / control | 85% / 70% | partition 97% / 95%; top 97% / 95% | top_routed_2 |
+| Mutants caught, all / control | 85% / 70% | partition 97% / 95%; top 97% / 95% | partition_signoff_3; top_routed_2 |
 | Coverage, lines / branches | 90% / 90% | partition 99.7% / 97.2%; top 99.6% / 97.5% | partition_signoff_3; top_routed_2 |
 | DRC and LVS | clean | both levels clean | top_routed_2 |
 | Scan chains | every chain flushes | 4 chains at both levels, all flush | top_routed_2 |
@@ -55,22 +54,14 @@ coverage figures come from the frozen RTL.
 - `make signoff` from a clean checkout has been run once, on commit
   0c4df1c, before the top's last ECO fixes. It gave SIGNOFF PASS for the
   partition and SIGNOFF FAIL for the top on one slew, one clock pin and
-  the missing record, and two own checks failed there (flat timing and
-  clock slew). Those are closed on the final commit in the working build,
-  but the clean run has not been repeated.
-- Flat timing through both levels misses hold in shift mode by 0.096 ns
-  at the slow corner and 0.003 ns at the fast one, on the AXI4-Lite
-  inputs into the `clk_cfg` registers of `u_config`. The partition views
-  pass these paths, and so does the top's sign-off. A delay cell behind
-  each input's port buffer was tried in the ECO but not carried to
-  sign-off (runs/top_routed_2.rst).
-- One clock buffer input, `clkbuf_6_56__f_clk_core_regs/A`, is at 504 ps
-  at the slow corner against the SDC's 0.4 ns clock-path limit, because
-  the ECO moved that leaf buffer 1.1 mm to its only flop. A chain of
-  repeaters instead left hold -0.055 ns in the flow and was not kept.
+  the missing record, and flat timing and clock slew failed there. On the
+  final commit these pass in the working build, but the clean run has not
+  been repeated.
+- The locked planned sizes are twice the requirements' estimates of
+  14,000 and 10,000 cells; the top synthesizes to 18,833 cells.
 - Four mutants survive at the bench (doc/verification.rst, Mutant check).
-  One of them, the direction of a configuration request inverted in
-  `eoc_config_slave`, is not explained.
+  One of them, `request_write` inverted where `eoc_config_slave` issues a
+  request, is not explained.
 
 ## Documents
 
