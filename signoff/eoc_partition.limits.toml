@@ -20,3 +20,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 1064.64 x 1065.96 um, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1134900

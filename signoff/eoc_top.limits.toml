@@ -53,3 +53,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_stream_records_per_cycle"
 min = 1.9
+
+# Outline at RTL freeze: 4487.04 x 1338.12 um, four partitions with 35 um channels and the top's band and strip
+[[goal]]
+figure = "die_area_um2"
+max = 6004200
