@@ -38,3 +38,14 @@ The partition's utilization is 51.9% in the routed layout
 (partition_signoff_3). The top's die grew by 22.68 um in height after the
 first routed pass, for the row-buffer strip (top_routed_2). The outlines
 can join the limits in this form.
+
+Changes after the freeze
+------------------------
+
+- ``eoc_row_fifo``: at ``ROW_FIFO_DEPTH`` 1 the 2-bit write index was a
+  register that never left 0 (2 flops and 4 gates in the synthesized
+  partition), found while the cells were counted by module
+  (runs/cell_counts_by_module.txt). A single slot now has constant indices
+  and no pointer registers. Depths 2 and 3 are unchanged. The row FIFO's
+  proofs pass at depths 1 and 2 (``make formal``), and the synthesized
+  partition has no ``write_index`` flop. Neither outline moves.

@@ -39,22 +39,35 @@ module eoc_row_fifo #(
   assign head_data = slots[read_index];
 
   // POINTERS
-  function automatic logic [1:0] advance(input logic [1:0] index);
-    return (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
+  // A single slot needs no index, and a register there would only hold 0.
+  if (DEPTH == 1) begin : gen_single_slot
+    assign write_index = 2'd0;
+    assign read_index  = 2'd0;
+  end else begin : gen_slot_pointers
+    function automatic logic [1:0] advance(input logic [1:0] index);
+      return (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
+    endfunction
 
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        write_index <= 2'd0;
+        read_index  <= 2'd0;
+      end else begin
+        if (push) begin
+          write_index <= advance(write_index);
+        end
+        if (pop) begin
+          read_index <= advance(read_index);
+        end
+      end
+    end
+  end
+
+  // LEVEL
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      write_index <= 2'd0;
-      read_index  <= 2'd0;
-      level       <= 2'd0;
+      level <= 2'd0;
     end else begin
-      if (push) begin
-        write_index <= advance(write_index);
-      end
-      if (pop) begin
-        read_index <= advance(read_index);
-      end
       level <= level + {1'b0, push} - {1'b0, pop};
     end
   end
