@@ -47,14 +47,25 @@ signoff-early: early-inputs
 	signoff run signoff/eoc_top.toml --early $(TOP_EARLY_INPUT) -D partition_views=$(BUILD)/no-views \
 	  --out $(BUILD)/signoff-ci/eoc_top.early
 
-test: signoff-function formal ci-flow signoff-early check-floorplan check-floorplan-fault
-	@echo "ci: 8 passed, 0 failed"
+# Every target runs, so that one failure hides no other, and the count is
+# of the targets that ran.
+CI_TARGETS := signoff-function formal ci-flow signoff-early check-floorplan check-floorplan-fault \
+  check-clock-fault
+
+test:
+	@passed=""; failed=""; \
+	for target in $(CI_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed="$$passed $$target"; else failed="$$failed $$target"; fi; \
+	done; \
+	echo "ci: $$(echo $$passed | wc -w) of $(words $(CI_TARGETS)) targets passed:$$passed"; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 # FULL SIGN-OFF
 # Every level from the RTL to GDS and the hand-off views, the partition's
 # whole run before the top's (the top's levels check reads it), then the
-# project's own scripts. A failure of one step still lets the next run, so
-# every verdict is seen; the target fails if any failed.
+# project's own scripts and the worst paths of both runs. A failure of one
+# step still lets the next run, so every verdict is seen; the target fails
+# if any failed.
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory handoff-eoc_partition handoff-eoc_top || failed="$$failed flow"; \
@@ -62,4 +73,5 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-scan check-clock own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory report-paths || failed="$$failed report-paths"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -1,8 +1,26 @@
 # CLOCK
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
 
-# The top's trunk reaches the clk_core pin of every copy 2.0 ns after the root.
-set_clock_latency -source 2.0 [get_clocks clk_core]
+# The top's trunk reaches the clk_core pin of every copy within a window of
+# its own at each corner (Specification, Clocking). The window's middle is
+# carried as source latency, so that one set of constraints serves all four
+# copies. The corner is sign-off's, else the own checks', else the only one
+# loaded. A session with several corners loaded takes the slow figure, which
+# moves no slack because both ends of every path and the ports' reference
+# pins carry it alike.
+set clk_core_pin_window {slow {1.55 1.75} typ {1.05 1.21} fast {0.77 0.91}}
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set window_corner [lindex [split $::env(SIGNOFF_CORNER) _] 0]
+} elseif {[info exists ::env(CHECK_CORNER)]} {
+    set window_corner $::env(CHECK_CORNER)
+} elseif {[llength [sta::scenes]] == 1} {
+    set window_corner [lindex [sta::scenes] 0]
+} else {
+    set window_corner slow
+}
+if {![dict exists $clk_core_pin_window $window_corner]} { error "no clock pin window for corner $window_corner" }
+set_clock_latency -source [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $clk_core_pin_window $window_corner]] 2.0] \
+    [get_clocks clk_core]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -54,6 +54,34 @@ catches a SPEF that does not fit its instance.
 Corners are slow (1.08 V, 125 C) and fast (1.32 V, -40 C, SRAMs at -55 C), as
 in the specification (Clocks and modes).
 
+At the top the script also reports the worst setup and the worst hold path
+through each boundary between the top and the four copies, taken through the
+copies' own pins:
+
+================= ===== ====================================================
+Boundary          Mode  Pins of ``u_partition0`` to ``u_partition3``
+================= ===== ====================================================
+``row_bus``       func  ``row_valid``, ``row_beat``, ``row_address*``,
+                        ``row_data*``
+``record_stream`` func  ``rec_valid``, ``rec_data*``, ``rec_last``,
+                        ``rec_ready``
+``configuration`` func  ``cfg_select``, ``cfg_write``, ``cfg_address*``,
+                        ``cfg_wdata*``, ``cfg_rdata*``
+``scan``          shift ``scan_in*``, ``scan_out*``
+================= ===== ====================================================
+
+The mode is taken from the design, not from the label: a session in which
+``scan_enable`` is held at 1 is the shift session, where the scan muxes stop
+every functional path. Each boundary and check gives one line in the log::
+
+  BOUNDARY eoc_top.func.slow row_bus       setup slack   1.693 ns from row2_data[157] to u_partition2/u_row_input/pin_data[157]$_DFF_PN0_/D
+
+A boundary and check without a path prints ``no path`` in place of the slack
+and fails the session after its ``RESULT`` line. The ``RESULT`` line and the
+slack rule are unchanged. The partition alone has no boundary and prints a
+single ``BOUNDARY`` line that says so. The boundary lines stand only in the
+logs, because the make target shows just the ``RESULT`` and ``FAIL`` lines.
+
 Run it with ``make check-flat-timing``. Logs are in
 ``build/checks/flat_timing/``. Two stand-in targets serve while the top is
 not routed:
@@ -150,6 +178,95 @@ every corner unless ``CLOCK_SLEW_PARTITION_SPEFS`` or
 ``check-clock-slew-grt`` runs the flat top on the netlist and estimated SPEF
 written by ``check-flat-timing-grt``.
 
+Clock table through both levels
+-------------------------------
+
+``make check-clock`` measures the clock arrival at every register and SRAM
+clock pin of both routed levels with ``scripts/clock_latency.tcl``, one
+OpenROAD session for each level, mode and corner (slow, typical and fast),
+with the extracted SPEF. Each corner has its own session because OpenSTA
+gives ``clk_cfg`` one latency up to its gate for every corner loaded. The
+partition is measured from its own ``clk_core`` pin with no source latency.
+``scripts/clock_table.py`` then adds each copy's pin arrival at the top to
+the partition's own arrivals and judges the whole table. The target lives in
+``flow/flow.mk`` beside the flow, because it needs the flow's sessions.
+
+The partition's pin window is read from the partition SDC of each mode, on
+its one line ``set clk_core_pin_window {slow {LOW HIGH} typ {LOW HIGH} fast
+{LOW HIGH}}``. The insertion windows are passed by the make target as
+``--insertion-window CORNER=LOW:HIGH``, one for each corner:
+
+====== ========================== ==========================
+Corner Pin window (partition SDC) Insertion window (make)
+====== ========================== ==========================
+slow   1.55 to 1.75 ns            2.80 to 3.40 ns
+typ    1.05 to 1.21 ns            1.95 to 2.45 ns
+fast   0.77 to 0.91 ns            1.30 to 1.75 ns
+====== ========================== ==========================
+
+Every corner and mode is checked against these limits:
+
+============================================ =======================================
+Figure                                       Limit
+============================================ =======================================
+Each copy's ``clk_core`` pin arrival         Within the pin window
+Each copy's sinks (pin arrival plus the      Within the insertion window
+partition's register and SRAM arrivals)
+The top's own registers and SRAM clock pins  Within the insertion window
+The top's own sinks of each clock            Spread at most 0.3 ns
+Every sink of both levels                    Insertion at most 5.1 ns
+Every sink of both levels                    Skew at most 0.7 ns
+The four partition pins                      Spread at most 0.1 ns
+============================================ =======================================
+
+The table is written to ``build/flow/clock/clock_table.txt`` and states both
+windows of each corner. Each miss prints a line ``FAIL: CORNER MODE GROUP:
+FIGURE``, for example ``FAIL: slow func eoc_top clk_core sinks: spread
+0.596 ns over 0.3 ns``, and the script exits non-zero. It also fails when
+the window line is missing, repeated or unparsed, when a corner has no
+window or no rows, and when the top does not show four partition pins.
+
+Clock table results
+~~~~~~~~~~~~~~~~~~~
+
+The table was built on the routed layouts of run top_routed_2. The slow and
+fast sessions reproduce that run's tables exactly, and the typical sessions
+were added with the same script and settings outside make, so the new
+recipe of ``check-clock`` itself has not been run yet. Both modes give the
+same figures, except that the ``clk_cfg`` registers count under ``clk_core``
+in shift mode (func mode shown):
+
+====== ============== ============== ====================== ====== =============== =======
+Corner Partition pins Copies' sinks  Top ``clk_core`` sinks Spread Top ``clk_cfg`` Verdict
+====== ============== ============== ====================== ====== =============== =======
+slow   1.627 to 1.658 2.926 to 3.180 2.814 to 3.410         0.596  3.192 to 3.212  FAIL
+typ    1.120 to 1.147 1.961 to 2.163 1.855 to 2.315         0.460  2.068 to 2.087  FAIL
+fast   0.826 to 0.851 1.416 to 1.586 1.322 to 1.698         0.376  1.443 to 1.460  FAIL
+====== ============== ============== ====================== ====== =============== =======
+
+All figures are in ns. The partition pins, the copies' sinks, ``clk_cfg``,
+the 5.1 ns insertion limit, the 0.7 ns skew limit and the 0.1 ns pin spread
+pass at every corner. The check fails on the top's own ``clk_core`` sinks
+in both modes:
+
+- the spread is over 0.3 ns at every corner (0.596, 0.460 and 0.376 ns),
+- the latest register arrives at 3.410 ns at the slow corner, above the
+  window's 3.40 ns,
+- the earliest register arrives at 1.855 ns at the typical corner, below
+  the window's 1.95 ns.
+
+``make check-clock-fault`` runs the script on the kept tables of
+``tests/cases/clock_window``, where ``u_partition2`` reaches its pin at
+0.760 ns in func mode at the fast corner, below the 0.77 ns edge of its
+window. ``make_case.py`` in the case folder cut those tables from the tables
+above, six registers per clock nearest the median, so that the moved pin is
+the only miss. The check prints exactly one line, ``FAIL: fast func
+u_partition2/clk_core pin: 0.760 ns below the window 0.77 to 0.91 ns``. The
+same target then passes the top's shift SDC, which has no window line, in
+place of the partition's and expects ``0 clk_core_pin_window lines``. Note
+that ``make own-check-faults`` does not include ``check-clock-fault``, so it
+must be run on its own.
+
 IR drop through both levels
 ---------------------------
 
@@ -160,6 +277,69 @@ is missing, if a report belongs to the other level, or if the sum is over 3%.
 The reports are ``build/signoff/eoc_partition/report.json`` and
 ``build/signoff/eoc_top/report.json`` unless ``IR_PARTITION_REPORT`` or
 ``IR_TOP_REPORT`` is given. Run it with ``make check-ir-sum``.
+
+Worst paths
+-----------
+
+``make report-paths`` writes the worst paths of a finished ``signoff`` run at
+both levels, because the run records give slack but no paths. It is a report,
+not a check, and is not part of ``own-checks``. The run folders are
+``PATHS_PARTITION_SIGNOFF`` and ``PATHS_TOP_SIGNOFF`` (by default
+``build/signoff/eoc_partition`` and ``build/signoff/eoc_top``), and the
+reports go to ``build/checks/paths/eoc_partition.rpt`` and ``eoc_top.rpt``.
+Each level gets three sections:
+
+- func mode, slow corner, the three worst setup paths,
+- func mode, fast corner, the three worst hold paths,
+- shift mode, fast corner, the worst hold path.
+
+The endpoints are picked from the run's own slack list (``sta.tsv`` in
+``timing/MODE/CORNER``). Setup, output setup and latch setup checks count
+for setup, and hold and output hold checks for hold. Recovery and removal
+checks are left out. Only the worst endpoint of each register, SRAM, partition
+copy or port is kept, so that three paths are three places.
+
+``scripts/worst_paths.tcl`` then loads the run's layout, Liberty files and SPEF
+as named in the run's ``sta.tcl``, and the run's ``effective.sdc``, in
+OpenROAD with one thread. ``effective.sdc`` is used rather than the committed
+SDC because it holds the constraints exactly as that run read them. It is
+written in ns and fF, and those units are set before it is read. The session
+reports each chosen path with clocks expanded and input pins shown, and again
+as JSON for the pin locations. ``scripts/path_summary.py`` reads both and
+fails unless the session's worst setup and hold slack and every path's slack
+are within 0.5 ps of the run's, and the parts of each data path add up to its
+delay within 2 ps.
+
+For each path the report gives:
+
+=============== ==============================================================
+Line            Contents
+=============== ==============================================================
+slack           Slack and check
+start, end      Startpoint and endpoint
+clocks          Launch arrival at the startpoint's clock pin (an input port's
+                reference pin), capture arrival at the endpoint's clock pin,
+                and the skew between their latencies
+data            Data path delay from the launch arrival, split into input
+                delay, clock-to-output, logic (with its levels), buffers and
+                inverters, delay cells (``sg13g2_dlygate*``) and wire
+span            Manhattan distance from the startpoint to the endpoint
+cell, net       The largest cell delay and the largest wire delay
+dominant        The two largest items of the path and their shares
+=============== ==============================================================
+
+The dominant items are chosen by size from these: the input delay, the
+startpoint's clock-to-output (register, SRAM or partition view), the wire
+together with its buffers, the logic, the delay cells, the endpoint's library
+setup or hold time, the output delay (setup only) and the clock skew where it
+works against the check (launch later than capture for setup, capture later
+than launch for hold). At the top, the hold time of a partition copy is that
+of its Liberty view, which carries the copy's own clock insertion.
+
+The target fails when a run folder, ``sta.tcl``, ``sta.tsv``,
+``effective.sdc``, the layout or a SPEF is missing, when the session stops or
+a path section cannot be parsed, and when the session does not match the run.
+A level's report is removed when any of its sections fails.
 
 Results
 -------
@@ -186,6 +366,18 @@ check-clock-slew   Partition 5,153 pins, worst 181.8 ps (slow); top           PA
 check-ir-sum       0.129% + 0.130% = 0.259% of the supply                     PASS
 ================== ========================================================== =======
 
+The boundary lines of flat timing on the same layouts (run top_routed_2),
+slack in ns:
+
+============== =========== ========== =========== ==========
+Boundary       Setup slow  Hold slow  Setup fast  Hold fast
+============== =========== ========== =========== ==========
+row_bus        1.693       0.164      2.661       0.012
+record_stream  1.347       0.615      4.715       0.299
+configuration  0.470       0.744      4.382       0.224
+scan (shift)   22.138      0.531      23.594      0.161
+============== =========== ========== =========== ==========
+
 The layout one ECO earlier failed two of them. Flat timing read hold
 -0.096 ns in shift mode at the slow corner from the AXI4-Lite inputs into
 ``u_config``, where the top's sign-off, which times the partitions by their
@@ -208,6 +400,8 @@ Case                     Fault                                               Fai
 ======================== =================================================== =====================================================
 flat_timing_tight        Partition SDC with 1.0 ns setup and 0.3 ns hold      setup -0.356 ns, hold -0.132 ns
                          uncertainty
+flat_timing_cut          Top func SDC with every path through the copies'    ``configuration`` setup and hold have no path,
+                         ``cfg_*`` pins cut                                  the other boundaries report
 four_state_unreset       The ``rec_valid`` flop without reset, holding its   ``rec_valid`` X in all 16 cycles
                          own output
 hold_buffers_heavy       Three flops, one delay gate, one ``hold2`` buffer   13.83% of the cell area
@@ -219,6 +413,11 @@ clock_slew_loaded        First clock leaf net with 50 times its R and C      4 p
 ir_sum_over              Reports of 1.2% and 2.1%                            Sum 3.300%
 ======================== =================================================== =====================================================
 
+``check-flat-timing-fault`` first runs the ``flat_timing_cut`` case
+(target ``check-flat-timing-cut-fault``) on the top's and the partition's
+final netlists, at the slow corner, and expects the ``configuration`` lines to
+read ``no path`` while the row bus still reports its slack.
+
 The netlist, SPEF and GDS cases are written into ``build/checks`` by the
 ``make_case.py`` of each case from the current build, so they follow the
 design. The others are small DEF and JSON files kept in the case folder.
@@ -226,4 +425,9 @@ design. The others are small DEF and JSON files kept in the case folder.
 Not checked yet
 ---------------
 
-- The fault cases were last run on the layouts of the first routed pass.
+- The fault cases were last run on the layouts of the first routed pass,
+  except ``flat_timing_cut``, which was run on the layouts of top_routed_2.
+- ``make report-paths`` is run by no other target, so it must be started by
+  hand after a ``signoff`` run.
+- The dominant items of a path are chosen by the size of its parts. A buffer
+  is counted with the wire whether it repeats a long net or drives a fanout.

@@ -190,6 +190,8 @@ endef
 $(foreach level,eoc_partition eoc_top,$(eval $(call eco,$(level))))
 
 # CELL COUNTS
+CELL_COUNTS_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
 # The partition is synthesized at every accepted ROW_FIFO_DEPTH as a
 # parameter override of its own, the RTL is left as it is.
 $(FLOW_BUILD)/cell_counts.txt: $(FLOW_BUILD)/eoc_top/synth.done
@@ -197,12 +199,23 @@ $(FLOW_BUILD)/cell_counts.txt: $(FLOW_BUILD)/eoc_top/synth.done
 	  $(call orfs,eoc_partition) FLOW_VARIANT=depth$$depth \
 	    VERILOG_TOP_PARAMS="ROW_FIFO_DEPTH $$depth" do-yosys-canonicalize do-yosys || exit 1; \
 	done
-	flow/lib/cell_counts.py --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	flow/lib/cell_counts.py --liberty $(CELL_COUNTS_LIBERTY) \
 	  $(foreach depth,$(FLOW_DEPTHS),eoc_partition_depth$(depth)=$(FLOW_BUILD)/eoc_partition/reports/ihp-sg13g2/eoc_partition/depth$(depth)/synth_stat.txt) \
 	  eoc_top=$(FLOW_BUILD)/eoc_top/reports/ihp-sg13g2/eoc_top/base/synth_stat.txt > $@
 	cat $@
 
-cell-counts: $(FLOW_BUILD)/cell_counts.txt
+# Both levels as built, by module and by register. The table in runs/ is
+# written again on every call, from a complete file in the build folder.
+CELL_COUNTS_BY_MODULE = $(FLOW_BUILD)/cell_counts_by_module.txt
+CELL_COUNTS_DEPTH = $(shell sed -n 's/.*parameter int ROW_FIFO_DEPTH = \([0-9]\).*/\1/p' $(FLOW_RTL)/partition/eoc_partition.sv)
+
+cell-counts: $(FLOW_BUILD)/cell_counts.txt $(FLOW_BUILD)/eoc_partition/synth.done
+	test -n "$(CELL_COUNTS_DEPTH)"
+	flow/lib/cell_counts_by_module.py --liberty $(CELL_COUNTS_LIBERTY) --black-box eoc_partition \
+	  "eoc_partition at ROW_FIFO_DEPTH $(CELL_COUNTS_DEPTH)=eoc_partition:$(FLOW_BUILD)/eoc_partition/reports/ihp-sg13g2/eoc_partition/base/synth_stat.txt:$(PARTITION_RESULTS)/1_2_yosys.v" \
+	  "eoc_top=eoc_top:$(FLOW_BUILD)/eoc_top/reports/ihp-sg13g2/eoc_top/base/synth_stat.txt:$(TOP_RESULTS)/1_2_yosys.v" \
+	  > $(CELL_COUNTS_BY_MODULE)
+	cp $(CELL_COUNTS_BY_MODULE) runs/cell_counts_by_module.txt
 
 # CI
 # The partition through placement, held to its constraints in both modes,
@@ -247,7 +260,7 @@ PARTITION_CHAINS = $(FLOW_BUILD)/eoc_partition/reports/ihp-sg13g2/eoc_partition/
 TOP_CHAINS = $(FLOW_BUILD)/eoc_top/reports/ihp-sg13g2/eoc_top/base/3_scan_chains.txt
 SCAN_BUILD = $(FLOW_BUILD)/scan
 
-.PHONY: check-scan check-scan-fault check-clock
+.PHONY: check-scan check-scan-fault check-clock check-clock-fault
 
 check-scan: final-eoc_partition final-eoc_top
 	scripts/check_scan.py --top eoc_partition --netlist $(PARTITION_RESULTS)/6_final.v \
@@ -266,24 +279,46 @@ check-scan-fault: final-eoc_partition
 
 # CLOCK TREE
 # Arrivals at every register and SRAM clock pin, one session for each level,
-# mode and corner, then the table through both levels. With both corners in
-# one session, OpenSTA gives clk_cfg one latency up to its gate for both.
+# mode and corner, then the table through both levels. With several corners in
+# one session, OpenSTA gives clk_cfg one latency up to its gate for all.
 CLOCK_BUILD = $(FLOW_BUILD)/clock
+CLOCK_WINDOWS = --insertion-window slow=2.80:3.40 --insertion-window typ=1.95:2.45 --insertion-window fast=1.30:1.75
 
 check-clock: final-eoc_partition final-eoc_top
 	mkdir -p $(CLOCK_BUILD)
 	for level in eoc_partition eoc_top; do \
 	  for mode in func shift; do \
-	    for corner in slow fast; do \
+	    for corner in slow typ fast; do \
 	      $(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/clock_latency.tcl \
 	        RUN_LOG_NAME_STEM=clock_$${mode}_$$corner CORNERS=$$corner CHECK_SDC=$(CURDIR)/constraints/$$level.$$mode.sdc \
 	        LATENCY_OUT=$(CLOCK_BUILD)/$$level.$$mode.$$corner.tsv || exit 1; \
 	    done; \
 	    { head -n 2 $(CLOCK_BUILD)/$$level.$$mode.slow.tsv; \
-	      tail -q -n +3 $(CLOCK_BUILD)/$$level.$$mode.slow.tsv $(CLOCK_BUILD)/$$level.$$mode.fast.tsv; } \
-	      > $(CLOCK_BUILD)/$$level.$$mode.tsv; \
+	      tail -q -n +3 $(CLOCK_BUILD)/$$level.$$mode.slow.tsv $(CLOCK_BUILD)/$$level.$$mode.typ.tsv \
+	        $(CLOCK_BUILD)/$$level.$$mode.fast.tsv; } > $(CLOCK_BUILD)/$$level.$$mode.tsv; \
 	  done; \
 	done
 	scripts/clock_table.py --partition-func $(CLOCK_BUILD)/eoc_partition.func.tsv \
 	  --partition-shift $(CLOCK_BUILD)/eoc_partition.shift.tsv --top-func $(CLOCK_BUILD)/eoc_top.func.tsv \
-	  --top-shift $(CLOCK_BUILD)/eoc_top.shift.tsv --out $(CLOCK_BUILD)/clock_table.txt
+	  --top-shift $(CLOCK_BUILD)/eoc_top.shift.tsv --partition-func-sdc constraints/eoc_partition.func.sdc \
+	  --partition-shift-sdc constraints/eoc_partition.shift.sdc $(CLOCK_WINDOWS) --out $(CLOCK_BUILD)/clock_table.txt
+
+# u_partition2 reaches its pin at 0.760 ns in the kept tables (func, fast),
+# below its window. A partition SDC without the window must fail as well.
+CLOCK_CASE = tests/cases/clock_window
+CLOCK_CASE_ARGS = --partition-func $(CLOCK_CASE)/eoc_partition.func.tsv --partition-shift $(CLOCK_CASE)/eoc_partition.shift.tsv \
+  --top-func $(CLOCK_CASE)/eoc_top.func.tsv --top-shift $(CLOCK_CASE)/eoc_top.shift.tsv \
+  --partition-func-sdc constraints/eoc_partition.func.sdc $(CLOCK_WINDOWS)
+
+check-clock-fault:
+	mkdir -p $(CLOCK_BUILD)/fault
+	if scripts/clock_table.py $(CLOCK_CASE_ARGS) --partition-shift-sdc constraints/eoc_partition.shift.sdc \
+	    --out $(CLOCK_BUILD)/fault/clock_table.txt > $(CLOCK_BUILD)/fault/window.log 2>&1; then \
+	  echo "clock_table passed a partition pin outside its window"; exit 1; \
+	fi
+	grep '^FAIL: fast func u_partition2/clk_core pin: 0.760 ns below the window' $(CLOCK_BUILD)/fault/window.log
+	if scripts/clock_table.py $(CLOCK_CASE_ARGS) --partition-shift-sdc constraints/eoc_top.shift.sdc \
+	    --out $(CLOCK_BUILD)/fault/no_window.txt > $(CLOCK_BUILD)/fault/no_window.log 2>&1; then \
+	  echo "clock_table passed a partition SDC without a pin window"; exit 1; \
+	fi
+	grep '^FAIL: .*eoc_top.shift.sdc: 0 clk_core_pin_window lines' $(CLOCK_BUILD)/fault/no_window.log

@@ -18,6 +18,7 @@ OWN_CHECK_FAULTS = $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-timing-partition \
   check-tm2-spacing-pdn check-flat-timing-grt check-clock-slew-grt
+.PHONY: check-flat-timing-cut-fault report-paths
 
 # Sets $liberty for the shell variable $corner: cells and both SRAMs.
 corner_liberty = case $$corner in \
@@ -31,9 +32,9 @@ corner_liberty = case $$corner in \
 # One sta session: $(1) script, $(2) label, then top, netlists, SPEFs and SDC.
 # The shell variable $failed collects the labels of sessions that failed.
 check_sta = log=$(CHECK_BUILD)/$(basename $(notdir $(1)))/$(2).log; mkdir -p $$(dirname $$log); \
-  if FLAT_LABEL=$(2) FLAT_LIBERTY="$$liberty" FLAT_TOP=$(3) FLAT_NETLISTS="$(4)" FLAT_SPEFS="$(5)" FLAT_SDC=$(6) \
+  if CHECK_CORNER=$$corner FLAT_LABEL=$(2) FLAT_LIBERTY="$$liberty" FLAT_TOP=$(3) FLAT_NETLISTS="$(4)" FLAT_SPEFS="$(5)" FLAT_SDC=$(6) \
       $(CHECK_STA) $(CURDIR)/$(1) > $$log 2>&1 && grep -q '^RESULT' $$log; then :; else failed="$$failed $(2)"; fi; \
-  grep -E '^(RESULT|FAIL)' $$log || echo "FAIL: $(2) stopped, see $$log"
+  grep -E '^(RESULT|FAIL|BOUNDARY)' $$log || echo "FAIL: $(2) stopped, see $$log"
 
 # ALL
 own-checks:
@@ -101,11 +102,56 @@ check-flat-timing-grt:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: flat timing:$$failed"; exit 1; fi
 
-check-flat-timing-fault:
+check-flat-timing-fault: check-flat-timing-cut-fault
 	corner=slow; $(corner_liberty); failed=""; \
 	$(call check_sta,scripts/flat_timing.tcl,fault,eoc_partition,$(CHECK_PARTITION)/6_final.v,.=$(CHECK_PARTITION)/6_final.spef,$(CURDIR)/tests/cases/flat_timing_tight/eoc_partition.func.sdc); \
 	if [ -z "$$failed" ]; then echo "flat_timing passed a partition with 1 ns of setup uncertainty"; exit 1; fi
 	grep -q 'negative slack' $(CHECK_BUILD)/flat_timing/fault.log
+
+# The case cuts every path through the copies' cfg_* pins in func mode.
+check-flat-timing-cut-fault:
+	corner=slow; $(corner_liberty); failed=""; \
+	$(call check_sta,scripts/flat_timing.tcl,cut_fault,eoc_top,$(FLAT_NETLISTS),$(FLAT_SPEFS),$(CURDIR)/tests/cases/flat_timing_cut/eoc_top.func.sdc); \
+	if [ -z "$$failed" ]; then echo "flat_timing passed a top without configuration paths"; exit 1; fi
+	grep -q 'no path across the boundary: configuration setup, configuration hold' $(CHECK_BUILD)/flat_timing/cut_fault.log
+	grep -q '^BOUNDARY cut_fault row_bus .* slack' $(CHECK_BUILD)/flat_timing/cut_fault.log
+	grep '^BOUNDARY cut_fault configuration' $(CHECK_BUILD)/flat_timing/cut_fault.log
+
+# WORST PATHS
+# The worst endpoints come from a finished signoff run's own record
+# (sta.tsv), and their paths from a session that loads the run's layout,
+# parasitics and effective SDC again. Each entry is MODE:CORNER:SIDE:COUNT.
+PATHS_PARTITION_SIGNOFF ?= $(BUILD)/signoff/eoc_partition
+PATHS_TOP_SIGNOFF ?= $(BUILD)/signoff/eoc_top
+PATHS_BUILD = $(CHECK_BUILD)/paths
+PATHS_RUNS = func:slow_1p08V_125C:max:3 func:fast_1p32V_m40C:min:3 shift:fast_1p32V_m40C:min:1
+
+report-paths:
+	mkdir -p $(PATHS_BUILD)
+	failed=""; \
+	for entry in eoc_partition=$(abspath $(PATHS_PARTITION_SIGNOFF)) eoc_top=$(abspath $(PATHS_TOP_SIGNOFF)); do \
+	  level=$${entry%%=*}; signoff=$${entry#*=}; report=$(PATHS_BUILD)/$$level.rpt; level_failed=""; \
+	  echo "$$level worst paths from the signoff run in $$signoff" > $$report; \
+	  for run in $(PATHS_RUNS); do \
+	    set -- $$(echo $$run | tr : ' '); \
+	    folder=$$signoff/timing/$$1/$$2; name=$$level.$$1.$$2.$$3; log=$(PATHS_BUILD)/$$name.log; \
+	    rm -f $(PATHS_BUILD)/$$name.*; \
+	    if $(CHECK_PYTHON) scripts/path_summary.py select --facts $$folder/sta.tsv --side $$3 --count $$4 \
+	          --endpoints $(PATHS_BUILD)/$$name.endpoints && \
+	        PATHS_LABEL=$$name PATHS_RUN=$$folder PATHS_SIDE=$$3 PATHS_ENDPOINTS=$(PATHS_BUILD)/$$name.endpoints \
+	          $(CHECK_OPENROAD) -threads 1 scripts/worst_paths.tcl > $$log 2>&1 && \
+	        $(CHECK_PYTHON) scripts/path_summary.py summarize --facts $$folder/sta.tsv --side $$3 --count $$4 \
+	          --log $$log --level $$level --mode $$1 --corner $$2 --out $(PATHS_BUILD)/$$name.txt; then \
+	      { echo; cat $(PATHS_BUILD)/$$name.txt; } >> $$report; \
+	    else \
+	      [ ! -f $$log ] || grep -q '^PATHS DONE' $$log || grep '^FAIL' $$log || echo "FAIL: $$name stopped, see $$log"; \
+	      failed="$$failed $$name"; level_failed=1; \
+	    fi; \
+	  done; \
+	  if [ -n "$$level_failed" ]; then rm -f $$report; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: worst paths:$$failed"; exit 1; fi; \
+	echo "worst paths in $(PATHS_BUILD)/eoc_partition.rpt and eoc_top.rpt"
 
 # FOUR-STATE RESET
 check-four-state:
@@ -135,7 +181,7 @@ check-hold-buffers:
 	  log=$(CHECK_BUILD)/hold_buffers/$$level.log; \
 	  if HOLD_INPUT=$${entry#*=} HOLD_LABEL=$$level $(CHECK_OPENROAD) scripts/hold_buffers.tcl > $$log 2>&1 && \
 	      grep -q '^RESULT' $$log; then :; else failed="$$failed $$level"; fi; \
-	  grep -E '^(RESULT|FAIL)' $$log || echo "FAIL: hold buffers $$level stopped, see $$log"; \
+	  grep -E '^(RESULT|FAIL|BOUNDARY)' $$log || echo "FAIL: hold buffers $$level stopped, see $$log"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: hold buffers:$$failed"; exit 1; fi
 

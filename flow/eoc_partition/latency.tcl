@@ -1,4 +1,5 @@
-# The flops sit 1.4 ns behind the clock pin, 3.4 ns with the trunk's source
-# latency. A shorter tree is padded at its root.
+# The flops sit 1.4 ns behind the clock pin. A shorter tree is padded at its
+# root.
 set root [[[ord::get_db_block] findBTerm clk_core] getNet]
-pad_latency $root [loads_of $root] register_arrival 3.4
+sta::worst_slack_cmd max
+pad_latency $root [loads_of $root] register_arrival [expr {[slow_arrival clk_core] + 1.4}]

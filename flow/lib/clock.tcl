@@ -157,9 +157,9 @@ proc sram_lead {} {
 
 # One plain buffer between a net and the given loads, at x and y. Returns
 # the buffer's input pin, the one load left on the net.
-proc insert_clock_pad {net loads name x y} {
+proc insert_clock_pad {net loads name x y {master sg13g2_buf_2}} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set inner [odb::dbNet_create $block ${name}_net]
@@ -176,13 +176,13 @@ proc insert_clock_pad {net loads name x y} {
 # Buffers in front of the loads of a net, placed at the first load, until the
 # measure is within half a buffer's delay (about 0.06 ns) of the target.
 # Plain buffers track the tree across corners, which delay cells do not.
-proc pad_latency {net loads measure target} {
+proc pad_latency {net loads measure target {master sg13g2_buf_2}} {
     lassign [[lindex $loads 0] getAvgXY] found x y
     set count 0
     set now [{*}$measure]
     while {$target - $now > 0.06} {
         if {$count == 40} { error "clock latency stuck at $now ns against $target ns" }
-        set loads [list [insert_clock_pad $net $loads "clock_pad_[incr ::clock_pad_count]" $x $y]]
+        set loads [list [insert_clock_pad $net $loads "clock_pad_[incr ::clock_pad_count]" $x $y $master]]
         estimate_parasitics -placement
         set now [{*}$measure]
         incr count
