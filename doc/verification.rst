@@ -200,39 +200,84 @@ The mutant check of the sign-off runs all twelve runs on each mutant drawn
 from the RTL. The previous runs caught 13 of 20 control mutants at
 ``eoc_top``, below the bar of 14. The runs above catch:
 
-================= ============ ============
-Level             All          Control
-================= ============ ============
-``eoc_top``       29 of 30     19 of 20
-``eoc_partition`` 29 of 30     19 of 20
-================= ============ ============
+================= ============ ============ ======================
+Level             All          Control      Run
+================= ============ ============ ======================
+``eoc_top``       29 of 30     19 of 20     top_routed_2
+``eoc_partition`` 29 of 30     19 of 20     partition_signoff_3
+================= ============ ============ ======================
 
 Most of the new catches are terms of the extractor's count of flagged
 groups, which the placement sweep and the critical bursts reach, and the
 rows-dropped count of a waiting end-of-frame mark, which the corner run's
-frame ends reach. Four mutants survive, and we know of no port-level test
-that reaches them:
+frame ends reach.
 
-- ``rtl/lib/eoc_sram_1p.sv:12`` (``eoc_top``), A_REN of pair 1, lane 0 of
-  ``u_partition0`` held high. The macro then also loads its read data on
-  every write. A pair is written only while free or filling and read only
-  while draining, so the drain never takes a word that a write has loaded.
-- ``rtl/partition/eoc_frame_buffer.sv:32`` (``eoc_partition``), a lane's read
-  enable held, so an SRAM of the draining pair is read again in cycles that
-  read the other lane. The extra read only reloads the macro's output
-  register. Every run, with ``rec_ready`` stalled often during drains, still
-  receives every record on both lanes intact, so the drain takes that
-  register only after its own read.
-- ``rtl/partition/eoc_bank_pairs.sv:126`` (``eoc_partition``), ``older_full``
-  held at 1. It only chooses which of two full pairs drains first, and the
-  bank-pair proof (``a_one_waiting``, Formal verification) shows that two full
-  pairs never wait at once.
-- ``rtl/top/eoc_config_slave.sv:128`` (``eoc_top``), ``request_write``
-  inverted where a core or partition request is issued. The mixed accesses
-  of the registers run pass with it, as do the transfer and reset sweeps,
-  and the check's own proof did not finish. We found no access sequence
-  that the interface allows in which it shows, and the reason is not
-  understood. It survived again in the sign-off run of the final top.
+Survivors
+~~~~~~~~~
+
+Four mutants survived the runs above. None of them changes a port of the
+level it was drawn in, under any input sequence, so no bench run can catch
+them. The sign-off
+replaces such a mutant only when its own proof shows this within about a
+minute, and for these four it did not. Each one is instead covered by a
+SymbiYosys proof (Formal verification), which stands for the missing kill.
+The bench cannot hold these checks itself, because a bench run may not
+reach inside ``dut``.
+
+========================================== ================= ==================================== ========================================
+Mutant                                     Level             What changes                         Proof
+========================================== ================= ==================================== ========================================
+``rtl/lib/eoc_sram_1p.sv:12``, A_REN of    ``eoc_top``       The macro also loads its output      ``drain_source`` ``prove``:
+pair 1, lane 0 of ``u_partition0`` held                      register on every write to it.       ``a_word_read``, ``a_word_pair``,
+high                                                                                              ``a_word_lane``, ``a_word_unwritten``
+``rtl/partition/eoc_frame_buffer.sv:32``,  ``eoc_partition`` The lane-0 SRAM of pair 1 is also    ``drain_source`` ``prove``, as above
+lane 0 read enable held                                      read in every cycle that reads lane
+                                                             1 of pair 1.
+``rtl/partition/eoc_bank_pairs.sv:126``,   ``eoc_partition`` ``older_full`` is loaded with 1      ``bank_pairs`` ``prove``:
+``older_full`` held at 1                                     instead of the pair that became      ``a_one_waiting``
+                                                             full.
+``rtl/top/eoc_config_slave.sv:128``,       ``eoc_top``       ``request_write`` toggles at every   ``config_write``: ``prove_slave``,
+``request_write`` inverted                                   access answered without a core       ``prove_relay``,
+                                                             request.                             ``prove_partition_regs``,
+                                                                                                  ``prove_core_registers``
+========================================== ================= ==================================== ========================================
+
+SRAM read enables (mutants 1 and 2). Both mutants only add loads of a
+macro's output register, and neither changes what the macro stores, because
+a read leaves the array alone and a write with A_REN high still writes the
+same word. The drain takes a word from the capture register two cycles
+after it read that macro, and the macro is not written in that cycle. An
+extra load in any other cycle is therefore never taken. The
+``drain_source`` proof asserts exactly this on every record word.
+
+Drain order (mutant 3). ``older_full`` was read only when both pairs were
+full at once, and the bank-pair proof shows that this never happens,
+because an idle drain starts at the edge after a pair becomes full. The
+register and its choice were therefore dead logic, and they are taken out
+of the RTL (runs/rtl_freeze.rst). The drain now takes the full pair, and
+the mutant no longer exists. The figures above are from before that change.
+
+Configuration request kind (mutant 4). The mutant acts only in the cycle in
+which the slave answers an access itself with DECERR (an address outside
+the map) or with SLVERR (a core or partition address while the core is in
+reset). ``request_write`` then toggles, and it holds the wrong value until
+the next access. Accesses to ID, SCRATCH and STATUS leave it alone. Every
+core or partition request loads ``request_write`` from the kind of the
+access at the same edge that raises ``request``, so the toggled value is
+never carried by a request. Inside the slave, ``request_write`` is read only
+in the wait for the core, which starts at that same edge. On the core side,
+every relay stage registers the write bit and the select together, and
+``eoc_partition_regs`` and ``eoc_core_registers`` use the write bit only
+ANDed with their select. Reads are therefore never issued as writes or the
+reverse, and no register value, response or read data differs. This is why
+the mixed accesses of the registers run, which do meet DECERR and SLVERR,
+could not show it. The ``config_write`` proof checks the slave against the
+mutant on the same inputs, with every output equal and ``request_write``
+equal whenever ``request`` is high, and checks that each core-side unit
+gives the same outputs when the write bit differs only while its select is
+low. Note that the connection of these units in ``eoc_top`` (the relay
+chain, and ``request`` ANDed with the low phase of ``cfg_phase``) is read
+from the RTL, not proved.
 
 Limits
 ------

@@ -455,7 +455,6 @@ module eoc_bank_pairs_check (
       h_frame_dropped: assert (u_bank_pairs.frame_dropped == frame_dropped);
       h_frame_number:  assert (u_bank_pairs.frame_number == frame_number);
       h_parity:        assert (frame_number[0] == frame_parity);
-      h_older:         assert (u_bank_pairs.older_full == first_full);
       h_filling_pair:  assert (model_state[~frame_parity] != FILLING);
       h_frame_empty:   assert (model_state[frame_parity] == FILLING || frame_written == 10'd0);
       h_skid_packed:   assert (skid_valid == 5'd0 || skid_valid == 5'd1 || skid_valid == 5'd3

@@ -43,9 +43,16 @@ Changes after the freeze
 ------------------------
 
 - ``eoc_row_fifo``: at ``ROW_FIFO_DEPTH`` 1 the 2-bit write index was a
-  register that never left 0 (2 flops and 4 gates in the synthesized
-  partition), found while the cells were counted by module
-  (runs/cell_counts_by_module.txt). A single slot now has constant indices
-  and no pointer registers. Depths 2 and 3 are unchanged. The row FIFO's
-  proofs pass at depths 1 and 2 (``make formal``), and the synthesized
-  partition has no ``write_index`` flop. Neither outline moves.
+  register that never left 0, found while the cells were counted by
+  module (runs/cell_counts_by_module.txt). Synthesis kept it, and with it
+  the decode of the slot's load enable. A single slot now has constant
+  indices and no pointer registers. The row FIFO went from 2,511 to 1,260
+  cells and the partition from 16,306 to 15,056. Depths 2 and 3 are
+  unchanged. The row FIFO's proofs pass at depths 1 and 2 with the change.
+  Neither outline moves.
+- ``eoc_bank_pairs``: ``older_full`` chose which of two full pairs drains
+  first, and the bank-pair proof shows that two full pairs never wait at
+  once (``a_one_waiting``). The register and the choice were dead logic,
+  found while the surviving mutants were explained (doc/verification.rst,
+  Mutant check). The drain now takes the full pair. The bank-pair proofs
+  pass without the register's own invariant.

@@ -39,7 +39,6 @@ module eoc_bank_pairs (
   logic [9:0]  frame_written;            // records written, 0 to 512
   logic [9:0]  frame_dropped;            // saturates at 1023
   logic [15:0] frame_number;
-  logic        older_full;               // pair that became full first
 
   // WRITE DECISION
   logic       pair_open;
@@ -109,7 +108,6 @@ module eoc_bank_pairs (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pair_state <= {FREE, FREE};
-      older_full <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (mark_valid && pair_open && record_pair == 1'(p)) begin
@@ -122,16 +120,14 @@ module eoc_bank_pairs (
           pair_state[p] <= FREE;
         end
       end
-      if (mark_valid && pair_open && pair_state[~record_pair] != FULL) begin
-        older_full <= record_pair;
-      end
     end
   end
 
   // DRAIN ORDER
+  // Two full pairs never wait at once (a_one_waiting), so the full pair is
+  // the one to drain.
   assign drain_request = (pair_state[0] == FULL) | (pair_state[1] == FULL);
-  assign drain_pair    = ((pair_state[0] == FULL) && (pair_state[1] == FULL)) ? older_full
-                                                                              : pair_state[1] == FULL;
+  assign drain_pair    = pair_state[1] == FULL;
 
   // CHECKS
   // Gate-level runs start from random state, so the checks wait for a reset.
