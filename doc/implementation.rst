@@ -326,65 +326,73 @@ The plan of the specification, Clocking, is met as follows.
   1.4 ns if the tree comes out shorter. It came out at 1.44 ns on average
   at the slow corner with the routed parasitics (1.30 to 1.52 ns), so no
   buffer was added. The SRAM clock pins are at 1.36 to 1.38 ns.
-- At the top the tree builder makes a macro tree to the four partition
-  pins and the ``clk_cfg`` gate, and a register tree that hangs below the
-  root. It also adds chains of delay buffers to match its own idea of the
-  partitions' insertion, which left the partition pins at 5.4 ns. Every
-  one of those chains lies on a path to a partition pin, and they are
-  removed.
-- The partition pins are then taken off the macro tree and hung on a
-  trunk of their own: a chain of ``sg13g2_buf_16`` from the clock port to a
-  root midway between partitions 1 and 2, two equal arms of 1,100 um to
-  the points midway between partitions 0 and 1 and between 2 and 3, and
-  four equal taps of 550 um that end 15 um under each pin. Repeaters stand
-  at most 600 um apart, because each buffer costs about 0.1 ns, more than
-  the wire between two of them. The first pass balanced the tree builder's
-  unequal arms with pads at placement, and after routing the four pins came
-  out 0.30 ns apart. Equal arms stay equal whatever the wires turn out to
-  be.
-- The partition's flops sit its insertion delay (1.43 ns, the mean of the
-  view's early and late clock tree paths) behind the pin. The own
-  registers' branch or the trunk is padded, whichever is early, so that
-  both sets of flops meet at the same mean arrival. The tree stage leaves
-  the registers up to 0.2 ns short, because the estimate reads the trunk's
-  long wires later than the routed ones, and the ECO finishes the padding
-  on the extracted wires. The tree's clock wires are estimated with
-  Metal4's resistance and capacitance. The platform's values read the first
-  pass's routed register tree 0.9 ns late, Metal4's within 0.2 ns.
-- The ``clk_cfg`` gate stays on what is left of the macro tree. Plain
-  buffers are put below the gate until the ``clk_cfg`` registers reach the
-  mean arrival of the ``clk_core`` registers, 0.1 ns short at the tree
-  stage and the rest in the ECO. They must not go above the gate: a
-  session with both corners loaded takes the slow corner's latency up to
-  the gate for the fast corner too, and the flow's repair then chased
-  1.8 ns of hold misses that sign-off, one corner at a time, does not see.
-  For the same reason the ``clk_cfg`` arrival at the slow corner is not
-  read from the generated clock, which in such a session carries one
-  source latency for both corners (0.4 ns short at the slow one). It is
-  rebuilt from ``clk_core`` at the gate's input, the gate's delay and the
-  part of ``clk_cfg`` below the gate. The first pass padded by the
-  generated clock and left the ``clk_cfg`` registers 0.9 ns late.
+- At the top the tree builder's register tree was 22 buffers deep and
+  spread the own registers over 0.60 ns after routing (top_routed_2). The
+  latest sink there was a flop of the stream column behind a repeater that
+  the ECO had added, and the earliest a relay flop hung by the tree builder
+  on a branch net 112 um from its buffer. The tree stage therefore keeps
+  only the tree builder's tree below the ``clk_cfg`` gate and builds the
+  rest itself (``flow/eoc_top/clock_tree.tcl``).
+- The partition pins hang on a trunk of their own: a chain of
+  ``sg13g2_buf_16`` from the clock port to a root midway between
+  partitions 1 and 2, two equal arms of 1,100 um and four equal taps of
+  550 um that end 15 um under each pin. Repeaters stand at most 600 um
+  apart, because each buffer costs about 0.1 ns, more than the wire
+  between two of them. Equal arms stay equal whatever the wires turn out
+  to be. Buffers ahead of the trunk's root bring the pins to the middle of
+  the partitions' slow window (Specification, Clocking), read from the
+  partition constraints.
+- The own registers hang on a second tree from the trunk's root, so that
+  the feed from the port is common to both levels. An H of equal arms
+  along the band (arms of 1,116, 558, 279 and 140 um) gives 16 taps, one
+  for each 279 um slice of the band. A branch along the band to the stream
+  column and an H up the column give 4 more taps, one for each 272 um of
+  its height. The sinks of each slice, the gaps between the partitions
+  included, hang on their tap through three levels of buffers over groups
+  of at most eight, cut by location across the longer side of each group,
+  so that every register is the same number of buffers from the root. The
+  row-buffer strip holds no clock sink.
+- The taps then differ mainly by their number of sinks, from 42 to 361,
+  about 0.14 ns from the lightest to the busiest. The band is padded at
+  its root to the column's mean, a tap more than 0.1 ns early gets a pad,
+  and each tap's first buffer is sized from ``sg13g2_buf_16`` down to
+  ``sg13g2_buf_2``, whichever brings the tap nearest the median. A pad
+  alone adds about 0.14 ns, too coarse for the rest.
+- The own registers are brought to the partition flops' mean arrival (the
+  pin plus the mean of the view's early and late clock tree paths) by
+  buffers ahead of the register root. The tree's clock wires are estimated
+  with Metal4's resistance and capacitance. The platform's values read the
+  first pass's routed register tree 0.9 ns late, Metal4's within 0.2 ns.
+- The ``clk_cfg`` gate hangs on the clock port itself, and plain buffers
+  below it bring the ``clk_cfg`` registers to the ``clk_core`` registers'
+  mean. A session with both corners loaded gives the generated clock the
+  slow corner's latency up to the gate at the fast corner too. Hung on a
+  branch from the register root, 1.3 ns of latency above the gate showed
+  up as hold misses of 0.8 ns at the fast corner that the flow's repair
+  chased and that no single-corner session sees. For the same reason the
+  ``clk_cfg`` arrival at the slow corner is rebuilt from ``clk_core`` at
+  the gate's input, the gate's delay and the part below the gate. The
+  gate's delay was read as 0 until this pass: the regular expression that
+  took it from the delay report stopped at the first digit.
 - The tree builder drove the 32 leaf buffers of ``clk_cfg`` from one
   root, over the fanout limit of 8. Any clock net with more than eight
-  loads is split into groups of eight by position, each behind a buffer
+  loads is split into groups of eight by location, each behind a buffer
   of its own.
-- The column east of ``u_partition3`` holds the stream's output stage. The
-  tree builder fed its leaf buffers from the band under the partition, up
-  to 0.9 mm away, and that wire alone cost up to 0.7 ns. The column's leaf
-  buffers now have a branch of their own: a root at their centre, fed from
-  high in the register tree, and buffers over groups of eight leaves, two
-  levels where there are more than 64. The root is then padded to the
-  registers' mean arrival. Hung one level above the old branch instead, the
-  column came out 0.58 ns late.
-- The two-port SRAMs are handled as in the partition.
+- The two-port SRAMs are taken off the tree while it is rebuilt and hung
+  one level above the leaves, as in the partition.
 
 ``make check-clock`` reads every register and SRAM clock pin of both routed
 levels with the extracted parasitics, one session for each level, mode and
-corner, adds each partition copy's pin arrival to the
-partition's own insertion, and writes ``build/flow/clock/clock_table.txt``.
-It fails if a sink is later than 5.1 ns, if the skew over all sinks of both
-levels exceeds 0.7 ns, or if the four partition pins spread by more than
-0.1 ns at the slow corner.
+corner (slow, typical and fast), adds each partition copy's pin arrival to
+the partition's own insertion, and writes ``build/flow/clock/clock_table.txt``.
+It fails if a copy's pin lies outside its corner's window, read from the
+partition constraints, if any sink lies outside the corner's insertion
+window, if the top's own sinks of one clock spread by more than 0.3 ns, if
+a sink is later than 5.1 ns, if the skew over all sinks of both levels
+exceeds 0.7 ns, or if the four pins spread by more than 0.1 ns.
+``scripts/clock_sinks.tcl`` gives the top's own sinks by region of the
+floorplan with the earliest and latest of them and their leaf buffers, for
+any stage from the tree on.
 
 Routing
 -------
@@ -475,18 +483,10 @@ Top ECO
 The top gets the same stage (``eco-eoc_top``, ``flow/eoc_top/eco.tcl``),
 with these differences.
 
-- Before any repair, the own registers and the ``clk_cfg`` registers are
-  brought up to the partitions' flops on the extracted wires, by plain
-  buffers at the root of each branch (about 0.11 ns each at the slow
-  corner). The tree stage leaves them a little early on purpose.
-- A clock leaf net whose sinks lie more than 400 um from its buffer gets
-  the trunk's repeaters, at most 600 um apart, from the buffer to the
-  centre of its sinks. The tree builder had left one buffer in the gap
-  west of partition 3 driving a single flop of the stream column 1.1 mm
-  away, 393 ps at its clock pin at the typical corner against sign-off's
-  150 ps. Moved to the flop, the buffer took 504 ps at its own input. The
-  net of the ``clk_cfg`` gate is left out, since a chain there, added after
-  the ``clk_cfg`` registers were balanced, cost 0.055 ns of hold.
+- The clock tree is left as the tree stage built it. Its arrivals on the
+  extracted wires are reported before and after the repair. The first two
+  passes padded the own registers here and gave distant clock leaves
+  repeaters. The tree stage now builds the tree so that neither is needed.
 - ``repair_design`` leaves the nets that a partition pin drives alone, and
   the partition's drivers are sized for its 10 fF port load. Where the
   slew at such a pin is over 0.8 ns, its loads move behind a
@@ -494,18 +494,18 @@ with these differences.
   heavier than the flow's extraction, and one such net at 0.99 ns in the
   flow read 1.054 ns there.
 - Each AXI4-Lite input gets a ``sg13g2_dlygate4sd3_1`` behind its port
-  buffer (57 cells). In shift mode those inputs count from the mean
-  ``clk_core`` arrival, while the ``clk_cfg`` registers behind them hang
-  below the gate on a branch that shares only the root, and flat timing
-  through both levels read hold -0.100 ns there at the slow corner. The
-  inputs have 6.5 ns of the 14.4 ns ``clk_cfg`` period.
+  buffer (57 cells). Those inputs count from the mean ``clk_core``
+  arrival, while the ``clk_cfg`` registers behind them hang below the
+  gate on a branch that shares only the port, and flat timing through
+  both levels read hold -0.100 ns there at the slow corner in the first
+  pass. The inputs have 6.5 ns of the 14.4 ns ``clk_cfg`` period.
 - The blockage over the row-buffer strip and the don't-touch marks of the
   row nets are lifted, so that hold buffers of the row inputs can stand
   next to the port buffers.
 - The ``fanout*`` buffers stay, since the top has no net that needs them
   taken out.
 
-These edits are made in the database, behind the timer's back, on nets
+The buffers are added in the database, behind the timer's back, on nets
 that carry extracted parasitics, and the repair after them stopped with an
 assertion in OpenSTA's required-time search
 (``RequiredVisitor::visitFromToPath``). The layout is therefore extracted

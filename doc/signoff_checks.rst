@@ -341,6 +341,42 @@ The target fails when a run folder, ``sta.tcl``, ``sta.tsv``,
 a path section cannot be parsed, and when the session does not match the run.
 A level's report is removed when any of its sections fails.
 
+Pin table against the LEF
+-------------------------
+
+``make handoff`` writes a pin table for each level (``LEVEL_pins.tsv`` in
+``build/flow/handoff/LEVEL/``) with ``scripts/pin_table.tcl`` from the routed
+database. It lists every signal port with its direction, die edge, layer and
+pin centre in um, and for the row data buses the matrix columns of beat 0
+and beat 1. ``scripts/check_pins.py`` compares the table with the LEF of the
+same hand-off. Every signal pin must be in both, with the same direction and
+layer and with one shape whose centre lies within 0.001 um of the table's.
+Supply pins are left out, because they are grid stripes and not edge pins.
+Each difference prints a line ``FAIL: MACRO: PORT: ...`` and the script exits
+non-zero. It also fails on a table or LEF that it cannot parse.
+
+``make check-pins`` runs the check on both levels, and ``make
+handoff-tables`` and ``make views`` run it before they finish. The target
+lives in ``flow/flow.mk`` with the hand-off.
+
+``make check-pins-fault`` runs the script on ``tests/cases/pin_table_mismatch``,
+a LEF cut to seven partition pins and a pin table with five planted faults.
+The ``make_case.py`` of the case wrote both from the partition's hand-off, and
+they are kept. The target expects exactly these five lines:
+
+========================================== ================================================================
+Fault                                      Failure seen
+========================================== ================================================================
+``cfg_address[1]`` moved 0.1 um north      at (49.440, 0.600) um in the table, (49.440, 0.500) um in the LEF
+``cfg_rdata[0]`` on Metal3                 layer Metal3 in the table, Metal4 in the LEF
+``rec_ready`` turned into an output        direction output in the table, input in the LEF
+``row_valid`` left out of the table        row_valid is in the LEF but not in the pin table
+``scan_in[4]`` added to the table          scan_in[4] is in the pin table but not in the LEF
+========================================== ================================================================
+
+Note that ``make own-check-faults`` does not include ``check-pins-fault``, so
+it must be run on its own.
+
 Results
 -------
 

@@ -11,8 +11,9 @@ streams in row order and sends them, two records a cycle, on a 64-bit
 AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 Ports, stream words and registers are given in the interface note. Planned
-size: 4 x 14,000 partition cells and 10,000 top cells, 66,000 in all, with
-16 single-port and 2 two-port 256x32 SRAMs.
+size, as synthesized: 4 x 15,056 partition cells and 18,833 top cells,
+79,057 in all, with 16 single-port and 2 two-port 256x32 SRAMs
+(Synthesized size).
 
 Clocks and modes
 ----------------
@@ -160,9 +161,13 @@ Top level
 Record relays
 ~~~~~~~~~~~~~
 
-Each partition's stream enters a two-entry skid register under its
-partition, then one relay under each partition that it passes on its way
-east. Valid and ready are both registered at every relay. The skid register
+Each partition's stream passes four two-entry relay stages on its way east:
+the first under its own partition, one under each partition that it
+passes, and the rest at the merger, so that every stream has the same depth
+and every drain can run as far ahead of the merge as any other. With one
+stage for each partition passed, partition 3's summary word was accepted
+too late to free its pair for the first records of frame *N* + 2. Valid and
+ready are both registered at every stage. The skid register
 fills record bits 15:14 with the partition number and flips bit 31 by their
 XOR, so parity still holds.
 
@@ -307,6 +312,90 @@ where A_cells is the synthesized cell area with scan flops and 1.18 allows for
 the clock tree and repair. The first synthesis and the chosen side are
 recorded in runs/.
 
+Synthesized size
+~~~~~~~~~~~~~~~~
+
+The requirements estimate 14,000 cells for the partition and 10,000 for the
+top. The RTL synthesizes to 15,056 and 18,833 standard cells, 8% and 88%
+more (``make cell-counts``, table in runs/cell_counts_by_module.txt). The counts are taken from Yosys with ABC
+area mapping and the hierarchy kept, before scan insertion and repair, with
+the partition at ``ROW_FIFO_DEPTH`` 1 and the SRAMs counted apart.
+
+=================================== ====== ====== ====== ====================================================
+Partition module                    Cells  Flops  Share  Main contents
+=================================== ====== ====== ====== ====================================================
+``eoc_extractor``                   4,933  660    32.8%  Own row (512 hit bits, 64 flags), two 64-way hit-map
+                                                         selects, pick register
+``eoc_partition_regs``              4,055  711    26.9%  Column masks (512 bits), five 32-bit counters,
+                                                         read mux
+``eoc_row_input``                   2,022  576    13.4%  Pin register (256 bits), held beat 0 (256 bits and
+                                                         32 flags), mask gates
+``eoc_drain``                       1,695  208    11.3%  Five-word skid (170 flops), header and summary words
+``eoc_row_fifo``                    1,260  588    8.4%   One slot of 586 bits
+``eoc_bank_pairs``                  562    131    3.7%   Pair states and frame counts
+``eoc_record_build``                259    58     1.7%   Stage W register
+``eoc_frame_buffer``                254    128    1.7%   Read capture of all four SRAMs
+SRAM wrappers, partition level      16     0      0.1%   Tie cells
+Total                               15,056 3,060  100%
+=================================== ====== ====== ====== ====================================================
+
+=================================== ====== ====== ====== ====================================================
+Top module                          Cells  Flops  Share  Main contents
+=================================== ====== ====== ====== ====================================================
+``eoc_merger``                      6,282  771    33.4%  Four queues of four words (512 bits), header
+                                                         queues, order logic
+``eoc_record_relay`` (16)           6,256  1,056  33.2%  Two-entry stages of 32 bits, 391 cells each
+``eoc_stream_output``               3,343  738    17.8%  Eight-beat buffer (528 bits), two transfer stages,
+                                                         ``m_axis_*`` registers
+``eoc_config_relay`` (4)            744    304    4.0%   Request (44 bits) and return (32 bits) registers
+``eoc_core_registers``              685    128    3.6%   Three 32-bit counters, read data
+``eoc_config_slave``                672    122    3.6%   AXI4-Lite slave, SCRATCH, request register
+``eoc_packer``                      521    102    2.8%   Beat register, carried word
+``eoc_output_fifo`` with pointers   288    90     1.5%   Read capture (64 bits), pointers, credits
+Clock, resets, top level            42     5      0.2%   Synchronizers, divider, clock gate, glue
+Total                               18,833 3,316  100%
+=================================== ====== ====== ====== ====================================================
+
+In the partition the difference comes from storage of row width, and every
+such register is one the specification asks for:
+
+- 2,218 of the 3,060 flops hold a row or its masks: the stage I pin register
+  and the held beat 0 (Partition, edges 0 and 1), the row FIFO slot at the
+  least accepted depth (Row FIFO), the extractor's own row (Extractor) and
+  the column masks (interface note, registers). Flops are 20% of the cells
+  but 58% of the cell area.
+- The library has no flop with a load enable, so every loaded bit carries a
+  hold mux and its share of the enable buffers. The row FIFO is nothing but
+  such a register, 1,260 cells for 588 flops. The masks, the extractor's
+  row, the drain's skid and the counters pay the same, more where a bit has
+  several sources.
+- The extractor has 4,273 cells besides its flops, for the row load, the
+  hit-map selects and the pick logic. The counters' adders and the read mux
+  fill most of the rest. Buffers are 975 cells.
+- At the planned depth of 2 the partition would be 18,860 cells (depth
+  variant of the same ``make cell-counts`` run).
+
+At the top, three blocks make up 84% of the cells:
+
+- The record relays take 6,256 cells, 16 stages of 391 cells (Record
+  relays). One stage for each partition passed would need ten. The six
+  stages at the merger that even the streams out are 2,346 cells.
+- The merger keeps four words of each stream (512 flops) in queues that
+  shift by zero, one or two words a cycle, and compares the rows of the
+  first two entries of every stream with the heads of the others.
+- The stream output holds the eight beats of 66 bits (64 data bits, keep and
+  last) that the read loop needs, behind two transfer stages.
+- Configuration takes 2,101 cells: four relays, the slave and the core
+  counters. Buffers are 1,373 cells.
+
+Every register above is read, and no two flops of either netlist share a
+data input. One register did no work: at depth 1 the row FIFO kept a 2-bit
+write index that never left 0, and the slot's load enable decoded it. With
+constant indices for a single slot (runs/rtl_freeze.rst) the row FIFO went
+from 2,511 to 1,260 cells and the partition from 16,306 to 15,056. The
+counts cover synthesis only. Scan, clock-tree and repair cells of the routed blocks
+are not part of this comparison.
+
 Power
 -----
 
@@ -326,50 +415,61 @@ Clocking
 
 The partitions' flops sit at the end of two trees, the top's trunk and their
 own, while the top's own flops and SRAMs sit near the root. Every sink is
-therefore balanced to the partitions' total insertion delay.
+therefore balanced to the partitions' total insertion delay, at every
+corner.
 
-=============================================== ===================================
-Segment (slow corner)                           Budget
-=============================================== ===================================
-Root to each partition's ``clk_core`` pin       2.0 ns, the four within 0.1 ns
-Partition pin to its flops                      1.4 ns, spread 0.3 ns
-Partition pin to its SRAM clock pins            1.1 to 1.4 ns
-Root to the top's flops and SRAM clock pins     3.4 ns, spread 0.3 ns
-Every sink, both levels, both modes             at most 5.1 ns, skew at most 0.7 ns
-=============================================== ===================================
+=============================================== ============= ============= =============
+Segment                                         Slow          Typical       Fast
+=============================================== ============= ============= =============
+Root to each partition's ``clk_core`` pin       1.55 to 1.75  1.05 to 1.21  0.77 to 0.91
+Partition pin to its flops                      1.10 to 1.40  0.72 to 0.94  0.51 to 0.68
+Root to every flop and SRAM clock pin           2.65 to 3.25  1.77 to 2.22  1.28 to 1.64
+=============================================== ============= ============= =============
 
-- The top's trunk is a balanced spine along the band with one tap for each
-  partition at equal delay. The top's own registers hang on branches delayed
-  to the partitions' insertion, built from buffers and wire like the
-  partitions' trees, so that the match holds at the fast corner too.
+All figures are in ns. The four partition pins arrive within 0.1 ns of each
+other, the top's own sinks of each clock within 0.3 ns, and every sink of
+both levels in both modes at most 5.1 ns after the root with a skew of at
+most 0.7 ns.
+
+The pin window is derived from the trunk as designed. The trunk runs from
+the ``clk_core`` port at the west end of the band through four
+``sg13g2_buf_16`` repeaters, at most 600 um apart, to a root in the middle
+of the band, and from there through two arms of 1.1 mm and four taps of
+0.55 mm to the pins, nine buffers and about 4.4 mm of wire on every path.
+Routed, it gave 1.63 to 1.66 ns at the slow corner, 1.12 to 1.15 ns at the
+typical and 0.83 to 0.85 ns at the fast one (top_routed_2). The windows are
+centred on those figures and are 6% wide on either side. We derive the
+budget from the trunk rather than build the trunk to a round 2.0 ns, because
+the extra 0.35 ns would be buffers in every clock path, adding insertion
+and on-chip variation, while no slack depends on the pin's absolute
+arrival: port budgets count from the mean register arrival on both sides.
+
+- The partition constraints carry each corner's window, and its middle as
+  source latency, so that one set of constraints serves all four copies at
+  every corner.
+- The tree stage holds the trunk to the window. Buffers ahead of the
+  trunk's root bring the pins to the middle of the slow window at the
+  placement estimate, less 0.03 ns that routing added in the first routed
+  pass, so that a change in the port's load or in the register tree does
+  not move the pins.
+- The partition pads its own tree to 1.4 ns at the slow corner behind its
+  pin as its constraints drive it (``sg13g2_buf_4``). Driven by the
+  trunk, which is how it sits in the top, its flops lie 1.12 to 1.37 ns
+  behind the pin, and its timing views give 1.13 to 1.36 ns. The second
+  row is that range at each corner, rounded out. The third row is the sum
+  of the first two, with 0.1 ns more at the late end at the slow corner
+  (less in proportion at the others) for the top's own registers, which
+  are balanced to the partitions' mean flop and may spread 0.3 ns. The
+  top's own sinks are held to it as well.
+- The top's own registers hang on a tree of equal depth: an H of equal arms
+  along the band with 16 taps and another up the stream column with 4, and
+  under each tap three levels of buffers over groups of at most eight sinks
+  cut by location (Implementation, Clock trees).
 - SRAM clock pins may lead their flops by up to 0.3 ns. Their inputs need
   0.85 ns of hold at the slow corner (0.34 ns fast), and their read path is
   the longest of the design: 7.2 ns less 5.26 ns clock-to-output, 0.22 ns
   uncertainty and the capture flop's setup leaves about 1.5 ns, to which an
   early SRAM clock adds.
-- One set of partition constraints serves all four copies and carries the
-  2.0 ns root-to-pin budget as source latency.
-
-Measured on the routed layouts of both levels (runs/top_routed_2.rst and
-the clock table beside it):
-
-=============================================== ====================== ===================
-Segment                                         Slow corner            Fast corner
-=============================================== ====================== ===================
-Partition pin to its flops                      1.30 to 1.52 ns        0.59 to 0.74 ns
-Partition pin to its SRAM clock pins            1.36 to 1.38 ns        0.63 to 0.65 ns
-Root to each partition's pin                    1.63 to 1.66 ns        0.83 to 0.85 ns
-Root to the top's ``clk_core`` registers        2.81 to 3.41 ns        1.32 to 1.70 ns
-Root to the top's ``clk_cfg`` registers         3.19 to 3.21 ns        1.44 to 1.46 ns
-Every sink, both modes                          at most 3.41 ns,       at most 1.70 ns,
-                                                skew 0.60 ns           skew 0.38 ns
-=============================================== ====================== ===================
-
-Insertion is well within 5.1 ns and the skew within 0.7 ns. The four
-partition pins arrive within 0.031 ns of each other, 0.36 ns earlier than
-the 2.0 ns budget, which the partition's port timing does not depend on.
-The top's trunk is an H of equal arms from the middle of the band rather
-than a spine with padded taps (Implementation, Clock trees).
 
 - ``clk_cfg`` comes from a clock gate with test enable on ``clk_core``,
   opened every second cycle by a toggle register and held open in scan mode,

@@ -34,8 +34,8 @@ TOP_EARLY_INPUT = $(TOP_RESULTS)/1_2_yosys.v
 FORCE:
 
 place: place-eoc_partition place-eoc_top
-flow: handoff
-handoff: handoff-eoc_partition handoff-eoc_top
+flow: handoff-eoc_partition handoff-eoc_top
+handoff: handoff-eoc_partition handoff-eoc_top handoff-tables
 
 # PARTITION
 $(FLOW_BUILD)/eoc_partition/synth.hash: FORCE
@@ -64,18 +64,36 @@ floorplan-eoc_partition: $(FLOW_BUILD)/eoc_partition/floorplan.done
 place-eoc_partition: $(FLOW_BUILD)/eoc_partition/place.done
 
 # PARTITION ABSTRACT
-# Written from the routed block, one session per corner: with both loaded,
-# the fast view takes the slow corner's clock-to-output and hides hold
-# misses at the top.
+# The partition's views are those of its hand-off, made here because the
+# top's floorplan reads them. The Liberty views are written one session per
+# corner: with both loaded, the fast view takes the slow corner's
+# clock-to-output and hides hold misses at the top.
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SCRIPTS := flow/lib/handoff_spef.tcl scripts/standalone_sdc.tcl flow/lib/abstract.tcl
+
+# Parasitics at each corner, the stand-alone SDC of each mode read with all
+# of them, then Liberty at each corner and the LEF: $(1) level, $(2) folder.
+define handoff_views
+	mkdir -p $(2)
+	$(call orfs,$(1)) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/handoff_spef.tcl \
+	  RUN_LOG_NAME_STEM=handoff_spef HANDOFF_DIR=$(2)
+	for mode in func shift; do \
+	  $(call orfs,$(1)) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(CURDIR)/scripts/standalone_sdc.tcl \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(2) \
+	    HANDOFF_SDC=$(CURDIR)/constraints/$(1).$$mode.sdc HANDOFF_OUT=$(2)/$(1).$$mode.sdc || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call orfs,$(1)) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_DIR=$(2) || exit 1; \
+	done
+endef
+
 $(FLOW_BUILD)/eoc_partition/abstract.hash: $(FLOW_BUILD)/eoc_partition/final.done FORCE
-	@$(FLOW_STAMP) $@ $< flow/lib/abstract.tcl
+	@$(FLOW_STAMP) $@ $< $(HANDOFF_SCRIPTS) constraints/eoc_partition.func.sdc constraints/eoc_partition.shift.sdc
 
 $(ABSTRACT)/eoc_partition.lef: $(FLOW_BUILD)/eoc_partition/abstract.hash
-	mkdir -p $(ABSTRACT)
-	for corner in slow typ fast; do \
-	  $(call orfs,eoc_partition) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_DIR=$(ABSTRACT) || exit 1; \
-	done
+	$(call handoff_views,eoc_partition,$(ABSTRACT))
 
 abstract-eoc_partition: $(ABSTRACT)/eoc_partition.lef
 
@@ -142,15 +160,12 @@ $(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/eco.done
 	$$(call flow_image,$(call results,$(1))/6_final.odb,$(FLOW_BUILD)/$(1)/$(1)_final.png)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/final.done $(if $(filter eoc_partition,$(1)),$(ABSTRACT)/eoc_partition.lef)
-	mkdir -p $(HANDOFF)/$(1)
-	$(if $(filter eoc_top,$(1)),for corner in slow typ fast; do \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$$$corner CORNERS=$$$$corner ABSTRACT_DIR=$(HANDOFF)/$(1) || exit 1; \
-	done,cp $(ABSTRACT)/eoc_partition.lef $(ABSTRACT)/eoc_partition_*.lib $(HANDOFF)/$(1)/)
+$(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/final.done $(if $(filter eoc_partition,$(1)),$(ABSTRACT)/eoc_partition.lef) \
+  $(HANDOFF_SCRIPTS) constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	rm -rf $(HANDOFF)/$(1)
+	$(if $(filter eoc_top,$(1)),$$(call handoff_views,$(1),$(HANDOFF)/$(1)),mkdir -p $(HANDOFF)/$(1) && cd $(ABSTRACT) && \
+	  cp $(1).lef $(1).func.sdc $(1).shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) $(HANDOFF)/$(1)/)
 	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(call results,$(1))/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
 	cp $(call results,$(1))/6_final.gds $$@
 
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.done
@@ -188,6 +203,81 @@ eco-$(1): $(FLOW_BUILD)/$(1)/eco.done
 endef
 
 $(foreach level,eoc_partition eoc_top,$(eval $(call eco,$(level))))
+
+# HAND-OFF TABLES AND VIEWS
+# The pin and budget tables of both levels. The budgets take their reference
+# arrivals from one session for each mode and corner, with that corner's
+# hand-off parasitics, and insertion and skew from the clock table, which
+# must be newer than both final layouts.
+HANDOFF_LEVELS := eoc_partition eoc_top
+HANDOFF_MODES := func shift
+CLOCK_TABLE = $(FLOW_BUILD)/clock/clock_table.txt
+
+handoff-tables: $(HANDOFF)/eoc_partition/eoc_partition.gds $(HANDOFF)/eoc_top/eoc_top.gds
+	test -f $(CLOCK_TABLE) || { echo "FAIL: no clock table at $(CLOCK_TABLE), run make check-clock first"; exit 1; }
+	for level in $(HANDOFF_LEVELS); do \
+	  test $(CLOCK_TABLE) -nt $(FLOW_BUILD)/$$level/final.done || \
+	    { echo "FAIL: $(CLOCK_TABLE) is older than the final $$level, run make check-clock again"; exit 1; }; \
+	done
+	for level in $(HANDOFF_LEVELS); do \
+	  views=$(HANDOFF)/$$level; \
+	  $(call orfs,$$level) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/pin_table.tcl RUN_LOG_NAME_STEM=handoff_pins \
+	    PIN_TABLE=$$views/$${level}_pins.tsv || exit 1; \
+	  arrivals=""; \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      $(call orfs,$$level) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(CURDIR)/scripts/port_budgets.tcl \
+	        RUN_LOG_NAME_STEM=handoff_budgets_$${mode}_$$corner CORNERS=$$corner HANDOFF_DIR=$$views \
+	        HANDOFF_SDC=$$views/$$level.$$mode.sdc BUDGET_OUT=$$views/arrivals.$$mode.$$corner.tsv || exit 1; \
+	      arrivals="$$arrivals --arrivals $$mode=$$views/arrivals.$$mode.$$corner.tsv"; \
+	    done; \
+	  done; \
+	  scripts/budget_table.py --level $$level --sdc func=$$views/$$level.func.sdc --sdc shift=$$views/$$level.shift.sdc \
+	    $$arrivals --pins $$views/$${level}_pins.tsv --clock-table $(CLOCK_TABLE) --partition-sdc constraints/eoc_partition.func.sdc \
+	    --out $$views/$${level}_budgets.txt || exit 1; \
+	  rm $$views/arrivals.*.tsv; \
+	done
+	$(MAKE) --no-print-directory check-pins
+
+# Every port of the pin table against the LEF of the same hand-off.
+check-pins:
+	for level in $(HANDOFF_LEVELS); do \
+	  scripts/check_pins.py --table $(HANDOFF)/$$level/$${level}_pins.tsv --lef $(HANDOFF)/$$level/$$level.lef || exit 1; \
+	done
+
+# The kept table moves one pin, puts one on another layer, turns one
+# around, leaves one out and adds one that the LEF does not have.
+PINS_CASE = tests/cases/pin_table_mismatch
+
+check-pins-fault:
+	mkdir -p $(FLOW_BUILD)
+	if scripts/check_pins.py --table $(PINS_CASE)/eoc_partition_pins.tsv --lef $(PINS_CASE)/eoc_partition.lef \
+	    > $(FLOW_BUILD)/check_pins_fault.log 2>&1; then \
+	  echo "check_pins passed a pin table that disagrees with its LEF"; exit 1; \
+	fi
+	cat $(FLOW_BUILD)/check_pins_fault.log
+	grep -q '^FAIL: eoc_partition: cfg_address\[1\]: at (49.440, 0.600) um in the table, (49.440, 0.500) um in the LEF$$' $(FLOW_BUILD)/check_pins_fault.log
+	grep -q '^FAIL: eoc_partition: cfg_rdata\[0\]: layer Metal3 in the table, Metal4 in the LEF$$' $(FLOW_BUILD)/check_pins_fault.log
+	grep -q '^FAIL: eoc_partition: rec_ready: direction output in the table, input in the LEF$$' $(FLOW_BUILD)/check_pins_fault.log
+	grep -q '^FAIL: eoc_partition: row_valid is in the LEF but not in the pin table$$' $(FLOW_BUILD)/check_pins_fault.log
+	grep -q '^FAIL: eoc_partition: scan_in\[4\] is in the pin table but not in the LEF$$' $(FLOW_BUILD)/check_pins_fault.log
+	test $$(grep -c '^FAIL' $(FLOW_BUILD)/check_pins_fault.log) -eq 5
+
+# The small text views of both levels, for the repository. GDS, netlists and
+# SPEF stay in the build folder.
+VIEWS_DIR ?= views
+VIEW_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/$(level),.lef .func.sdc .shift.sdc _pins.tsv _budgets.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
+
+views: check-pins
+	for file in $(VIEW_FILES); do \
+	  head -n 1 $(HANDOFF)/$$file | grep -q 'Generated by ' || { echo "FAIL: $(HANDOFF)/$$file is not marked as generated"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(VIEWS_DIR)/
+	ls -l $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEW_FILES)))
+
+.PHONY: handoff-tables check-pins check-pins-fault views
 
 # CELL COUNTS
 CELL_COUNTS_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -282,7 +372,7 @@ check-scan-fault: final-eoc_partition
 # mode and corner, then the table through both levels. With several corners in
 # one session, OpenSTA gives clk_cfg one latency up to its gate for all.
 CLOCK_BUILD = $(FLOW_BUILD)/clock
-CLOCK_WINDOWS = --insertion-window slow=2.80:3.40 --insertion-window typ=1.95:2.45 --insertion-window fast=1.30:1.75
+CLOCK_WINDOWS = --insertion-window slow=2.65:3.25 --insertion-window typ=1.77:2.22 --insertion-window fast=1.28:1.64
 
 check-clock: final-eoc_partition final-eoc_top
 	mkdir -p $(CLOCK_BUILD)

@@ -2,7 +2,23 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+# The top's trunk drives a partition's clock pin, so the constraints'
+# driving cell is left out there: counted in, it added 0.18 ns at the
+# slow corner to every sink of the partition.
+if {$::env(DESIGN_NAME) eq "eoc_partition"} {
+    set file [open $::env(CHECK_SDC)]
+    set text [read $file]
+    close $file
+    set count [regsub -all -line {^set_driving_cell .*$} $text {} text]
+    if {$count != 1} { error "$count set_driving_cell lines in $::env(CHECK_SDC), not 1" }
+    set sdc [file join $::env(RESULTS_DIR) clock_latency.sdc]
+    set file [open $sdc w]
+    puts -nonewline $file $text
+    close $file
+    read_sdc $sdc
+} else {
+    read_sdc $::env(CHECK_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]

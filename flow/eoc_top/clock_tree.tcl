@@ -37,79 +37,30 @@ proc partition_insertion {} {
     error "no slow view of the partition among ADDITIONAL_SLOW_LIBS"
 }
 
-# The first net below the root whose loads split into a part that reaches
-# the partitions and a part that does not. The second part is the register
-# branch, SRAMs included.
-proc reaches_block {iterm} {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "eoc_partition"} { return 1 }
-    if {![is_buffer $inst]} { return 0 }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach load [loads_of $net] {
-        if {[reaches_block $load]} { return 1 }
-    }
-    return 0
-}
-
-proc register_branch {net} {
-    while 1 {
-        set loads [loads_of $net]
-        set free {}
-        foreach iterm $loads {
-            if {![reaches_block $iterm]} { lappend free $iterm }
-        }
-        if {[llength $free]} { return [list $net $free] }
-        if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
-            error "no register branch below [$net getName]"
-        }
-        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
-    }
-}
-
-# BALANCING CHAINS
-# The tree builder delays the partitions' taps to its own idea of their
-# insertion, which left them 3.4 ns late. Those chains are taken out, and
-# each tap is then delayed to the trunk's 2.0 ns by buffers of its own. The
-# chains in front of the clk_cfg gate stay, because they balance the gated
-# registers against the rest of clk_core.
-proc drives_block {inst} {
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach load [loads_of $net] {
-        set next [$load getInst]
-        if {[[$next getMaster] getName] eq "eoc_partition"} { return 1 }
-        if {([is_buffer $next] || [string match delaybuf_* [$next getName]]) && [drives_block $next]} { return 1 }
-    }
-    return 0
-}
-
-proc remove_balancing_buffers {} {
-    set names {}
-    set kept 0
+# CLOCK BUFFERS
+# A buffer whose spot falls on a macro goes to the nearest point 2 um
+# outside it, so that legalization moves it only a little.
+proc outside_macros {x y} {
+    set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match delaybuf_* [$inst getName]]} continue
-        if {[drives_block $inst]} { lappend names [$inst getName] } else { incr kept }
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
     }
-    puts "Keeping $kept balancing buffers off the partitions' taps"
-    if {![llength $names]} return
-    remove_buffers {*}$names
-    foreach name $names {
-        if {[[ord::get_db_block] findInst $name] ne "NULL"} { error "balancing buffer $name is still in place" }
-    }
-    puts "Removed [llength $names] balancing buffers of the tree builder"
+    return [list $x $y]
 }
 
-# NORTH-EAST BRANCH
-# The column east of u_partition3 holds the stream's output stage. The tree
-# builder feeds its leaf buffers from the band under the partition, up to
-# 0.9 mm away, and that one wire cost up to 0.7 ns. The column's leaf
-# buffers get a branch of their own instead: a root in the middle of the
-# column and one buffer for every eight leaves.
 proc create_clock_buffer {name x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    lassign [outside_macros [expr {round($x)}] [expr {round($y)}]] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -126,108 +77,6 @@ proc driver_of {net} {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return NULL
-}
-
-proc northeast_leaves {} {
-    set east [[lindex [sorted_insts eoc_partition] end] getBBox]
-    set leaves {}
-    foreach net [tree_nets] {
-        if {[net_kind $net] ne "leaf"} continue
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getLocation] x y
-        if {$x > [$east xMax] && $y > [$east yMin]} { lappend leaves $driver }
-    }
-    return $leaves
-}
-
-proc northeast_sinks {} {
-    set pins {}
-    foreach leaf [northeast_leaves] {
-        foreach iterm [loads_of [[$leaf findITerm X] getNet]] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $pins
-}
-
-# The arrivals are read straight from the timing graph, which is brought up
-# to date first, since a pad was just added.
-proc northeast_arrival {} {
-    sta::worst_slack_cmd max
-    set values {}
-    foreach pin [northeast_sinks] { lappend values [slow_arrival $pin] }
-    return [mean_of $values]
-}
-
-# Clock buffers over groups of up to 8 pins by position, level by level,
-# until at most 8 are left for the caller to drive.
-proc cluster_buffers {pins prefix} {
-    while {[llength $pins] > 8} {
-        set pins [lsort -command {apply {{a b} {
-            expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}
-        }}} $pins]
-        set groups [expr {([llength $pins] + 7) / 8}]
-        set size [expr {([llength $pins] + $groups - 1) / $groups}]
-        set inputs {}
-        for {set group 0} {$group < $groups} {incr group} {
-            set members [lrange $pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-            set xs {}
-            set ys {}
-            foreach iterm $members {
-                lassign [$iterm getAvgXY] found x y
-                lappend xs $x
-                lappend ys $y
-            }
-            set buffer [create_clock_buffer "${prefix}_[incr ::clock_group_count]" [mean_of $xs] [mean_of $ys]]
-            foreach iterm $members {
-                $iterm disconnect
-                $iterm connect [[$buffer findITerm X] getNet]
-            }
-            lappend inputs [$buffer findITerm A]
-        }
-        set pins $inputs
-    }
-    return $pins
-}
-
-proc build_northeast_branch {} {
-    set leaves [lsort -command {apply {{a b} {
-        expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-    }}} [northeast_leaves]]
-    set count [llength $leaves]
-    if {!$count} { error "no leaf buffers east of the last partition" }
-
-    # The root hangs up to five levels above the southernmost leaf's old
-    # branch, so that the branch starts early, and is padded afterwards.
-    # Hung one level above, it came out 0.58 ns late.
-    set source [input_net [lindex $leaves 0]]
-    for {set level 0} {$level < 6} {incr level} {
-        set driver [driver_of $source]
-        if {$driver eq "NULL" || ![is_buffer $driver]} break
-        set source [input_net $driver]
-    }
-    set xs {}
-    set ys {}
-    set pins {}
-    set old_nets {}
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        lappend xs $x
-        lappend ys $y
-        lappend pins [$leaf findITerm A]
-        lappend old_nets [input_net $leaf]
-    }
-    set root [create_clock_buffer clock_east_root [mean_of $xs] [mean_of $ys]]
-    [$root findITerm A] connect $source
-    foreach pin [cluster_buffers $pins clock_east] {
-        $pin disconnect
-        $pin connect [[$root findITerm X] getNet]
-    }
-
-    # Old branch buffers that drive nothing now are taken out.
-    puts [format "North-east branch: %d leaf buffers below %s, %d old branch buffers removed" \
-        $count [$source getName] [remove_dangling_buffers $old_nets]]
 }
 
 # PARTITION TRUNK
@@ -309,6 +158,305 @@ proc build_partition_trunk {} {
     puts "Partition trunk built, [remove_dangling_buffers $old_nets] buffers of the old taps removed"
 }
 
+# REGISTER TREE
+# The top's own sinks lie in three places: the band under the partitions,
+# the gaps between them, and the stream column east of the last one. The
+# row-buffer strip holds no sink. The tree builder's register tree was 22
+# buffers deep and spread 0.6 ns, so it is replaced by one of our own: an
+# H of equal arms along the band with 16 taps, a second H up the column
+# with 4 taps, and under each tap three levels of buffers over groups of at
+# most 8 sinks, cut by location. Every sink then sits the same number of
+# buffers from the root, and the taps are evened out by plain buffers. The
+# top level groups at most 4, so that a busy tap drives two or more
+# buffers: the tap of 361 sinks, with one, came out 0.13 ns after the
+# median after routing.
+set ::band_taps 16
+set ::column_taps 4
+set ::tap_depth 3
+
+# Sinks of clk_core below the port other than the partitions: register and
+# latch clock pins and the clk_cfg gate. Buffers on the way, and the tree
+# builder's dummy loads, are the old tree.
+proc old_register_tree {} {
+    set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+    set nets [list $port_net]
+    set sinks {}
+    set cells {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [loads_of [lindex $nets $index]] {
+            set inst [$iterm getInst]
+            if {[string match clock_trunk_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} { set output [$inst findITerm Y] }
+            if {[is_buffer $inst] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                lappend cells $inst
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $sinks $cells]
+}
+
+proc remove_old_register_tree {cells} {
+    set nets {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} { lappend nets $net }
+        }
+    }
+    foreach inst $cells { odb::dbInst_destroy $inst }
+    foreach net $nets {
+        if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { error "[$net getName] still connected" }
+        odb::dbNet_destroy $net
+    }
+    puts "Removed [llength $cells] cells of the tree builder's register tree"
+}
+
+# Items are {x y pin}. They are cut into count groups of near-equal size,
+# each time across the longer side of their bounding box.
+proc groups_by_location {items count} {
+    if {$count <= 1} { return [list $items] }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set items [lsort -real -index $axis $items]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $items] * double($first) / $count))}]
+    return [concat [groups_by_location [lrange $items 0 [expr {$cut - 1}]] $first] \
+        [groups_by_location [lrange $items $cut end] [expr {$count - $first}]]]
+}
+
+proc pin_item {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y $iterm]
+}
+
+# One level of buffers over the pins, each at the centre of its group.
+# Returns the new buffers' input pins.
+proc cluster_level {pins prefix {size 8}} {
+    set groups [groups_by_location [lmap pin $pins { pin_item $pin }] \
+        [expr {([llength $pins] + $size - 1) / $size}]]
+    set inputs {}
+    foreach group $groups {
+        set xs [lmap item $group { lindex $item 0 }]
+        set ys [lmap item $group { lindex $item 1 }]
+        set buffer [create_clock_buffer "${prefix}_[incr ::clock_group_count]" [mean_of $xs] [mean_of $ys]]
+        set net [[$buffer findITerm X] getNet]
+        foreach item $group {
+            set pin [lindex $item 2]
+            $pin disconnect
+            $pin connect $net
+        }
+        lappend inputs [$buffer findITerm A]
+    }
+    return $inputs
+}
+
+proc build_tap_tree {tap_net sinks prefix} {
+    set pins $sinks
+    for {set level 0} {$level < $::tap_depth} {incr level} {
+        set pins [cluster_level $pins $prefix [expr {$level == $::tap_depth - 1 ? 4 : 8}]]
+    }
+    if {[llength $pins] > 8} { error "[llength $pins] buffers left under [$tap_net getName]" }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $tap_net
+    }
+}
+
+# An H of equal arms along one axis: from the node at position, arms of a
+# quarter of the span to two nodes, and so on until there are count taps.
+# Returns the tap nets in order of position.
+proc build_h_tree {net axis position other span count name} {
+    if {$count == 1} { return [list $net] }
+    set arm [expr {$span / 4.0}]
+    set taps {}
+    foreach side {-1 1} {
+        set next [expr {$position + $side * $arm}]
+        if {$axis eq "x"} {
+            set child [trunk_chain $net $position $other $next $other ${name}_[expr {$side < 0 ? "w" : "e"}]]
+        } else {
+            set child [trunk_chain $net $other $position $other $next ${name}_[expr {$side < 0 ? "s" : "n"}]]
+        }
+        lappend taps {*}[build_h_tree $child $axis $next $other [expr {$span / 2.0}] [expr {$count / 2}] \
+            ${name}_[expr {$side < 0 ? "w" : "e"}]]
+    }
+    return $taps
+}
+
+proc build_register_tree {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set partitions [sorted_insts eoc_partition]
+    set south [[[lindex $partitions 0] getBBox] yMin]
+    set east [[[lindex $partitions end] getBBox] xMax]
+
+    lassign [old_register_tree] sinks cells
+    set gate_pin ""
+    set registers {}
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set gate_pin $iterm
+        } else {
+            lappend registers $iterm
+        }
+        $iterm disconnect
+    }
+    if {$gate_pin eq ""} { error "the clk_cfg gate is not on the clk_core tree" }
+    remove_old_register_tree $cells
+
+    # The register root hangs on the trunk's root, so that the feed from
+    # the port is shared with the partitions.
+    set trunk_root [[[$block findInst clock_trunk_root_1] findITerm X] getNet]
+    set band_y [expr {([$core yMin] + $south) / 2}]
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set root [create_clock_buffer clock_register_root $middle $band_y]
+    [$root findITerm A] connect $trunk_root
+    set root_net [[$root findITerm X] getNet]
+    set band_root [create_clock_buffer clock_band_root $middle $band_y]
+    [$band_root findITerm A] connect $root_net
+    set column_x [expr {($east + [$core xMax]) / 2}]
+    set column_y [expr {($south + [$core yMax]) / 2}]
+    set column_feed [trunk_chain $root_net $middle $band_y $column_x $band_y clock_column_feed]
+    set column_root [trunk_chain $column_feed $column_x $band_y $column_x $column_y clock_column_root]
+
+    set band_nets [build_h_tree [[$band_root findITerm X] getNet] x $middle $band_y \
+        [expr {double([$core xMax] - [$core xMin])}] $::band_taps clock_band]
+    set column_nets [build_h_tree $column_root y $column_y $column_x \
+        [expr {double([$core yMax] - $south)}] $::column_taps clock_column]
+
+    # Each sink goes to the tap of its slice, the column's by height and
+    # the rest by position along the band.
+    set band_width [expr {double([$core xMax] - [$core xMin]) / $::band_taps}]
+    set column_height [expr {double([$core yMax] - $south) / $::column_taps}]
+    set slices {}
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        if {$x > $east && $y > $south} {
+            set tap [expr {min($::column_taps - 1, int(($y - $south) / $column_height))}]
+            dict lappend slices [lindex $column_nets $tap] $iterm
+        } else {
+            set tap [expr {max(0, min($::band_taps - 1, int(($x - [$core xMin]) / $band_width)))}]
+            dict lappend slices [lindex $band_nets $tap] $iterm
+        }
+    }
+    set ::clock_taps {}
+    foreach tap_net [concat $band_nets $column_nets] {
+        if {![dict exists $slices $tap_net]} continue
+        set pins [dict get $slices $tap_net]
+        build_tap_tree $tap_net $pins clock_leaf
+        dict set ::clock_taps $tap_net $pins
+    }
+
+    # The clk_cfg gate hangs on the port itself, and its registers are
+    # delayed below it. With both corners loaded, the flow gives clk_cfg
+    # the slow corner's latency up to the gate at the fast corner too. Hung
+    # on a branch from the register root, 1.3 ns of hold misses that no
+    # single-corner session sees then came up in the flow.
+    $gate_pin connect [[$block findBTerm clk_core] getNet]
+    set ::clock_register_root $root
+    set ::clock_band_root $band_root
+    puts [format "Register tree: %d sinks under %d band taps and %d column taps" [llength $registers] \
+        [llength $band_nets] [llength $column_nets]]
+}
+
+# Pads as pad_latency adds them, then the last one taken out again if the
+# arrival comes nearer the target without it. A pad adds 0.08 to 0.15 ns,
+# and the first top run overshot the partition flops by 0.08 ns.
+proc pad_nearest {net loads measure target} {
+    set count [expr {[info exists ::clock_pad_count] ? $::clock_pad_count : 0}]
+    pad_latency $net $loads $measure $target
+    if {![info exists ::clock_pad_count] || $::clock_pad_count == $count} return
+    set padded [{*}$measure]
+    set pad [[ord::get_db_block] findInst clock_pad_$::clock_pad_count]
+    set driven [loads_of [[$pad findITerm X] getNet]]
+    remove_clock_pad $pad
+    estimate_parasitics -placement
+    set bare [{*}$measure]
+    if {abs($bare - $target) <= abs($padded - $target)} {
+        puts [format "last pad ahead of %s taken out again, %.3f ns against %.3f ns" [$net getName] $bare $target]
+        return
+    }
+    lassign [[lindex $driven 0] getAvgXY] found x y
+    insert_clock_pad $net $driven clock_pad_[incr ::clock_pad_count] $x $y
+    estimate_parasitics -placement
+}
+
+# Mean slow arrival of the sinks under a tap.
+proc tap_arrival {tap_net} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach iterm [dict get $::clock_taps $tap_net] {
+        lappend values [slow_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    return [mean_of $values]
+}
+
+proc band_arrival {} {
+    set values {}
+    dict for {tap_net pins} $::clock_taps {
+        if {[string match clock_band* [$tap_net getName]]} { lappend values [tap_arrival $tap_net] }
+    }
+    return [mean_of $values]
+}
+
+proc column_arrival {} {
+    set values {}
+    dict for {tap_net pins} $::clock_taps {
+        if {[string match clock_column* [$tap_net getName]]} { lappend values [tap_arrival $tap_net] }
+    }
+    return [mean_of $values]
+}
+
+# The buffer that a tap drives, sized for the tap's arrival: the master of
+# the four that comes closest to the target is kept.
+proc trim_tap {tap_net target} {
+    set buffers [lmap pin [loads_of $tap_net] { $pin getInst }]
+    set best ""
+    foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+        foreach inst $buffers { $inst swapMaster [[ord::get_db] findMaster $master] }
+        set error [expr {abs([tap_arrival $tap_net] - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    foreach inst $buffers { $inst swapMaster [[ord::get_db] findMaster $best] }
+    return $best
+}
+
+# The band's H is shorter than the column's branch, so the band is padded
+# at its root first. The taps then differ mainly by their number of sinks,
+# the busiest being latest. A pad adds about 0.14 ns, so only a tap more
+# than 0.1 ns early gets one, and each tap's first buffer is then sized to
+# bring it nearest the median tap.
+proc balance_taps {} {
+    set band_pin [$::clock_band_root findITerm A]
+    pad_nearest [$band_pin getNet] [list $band_pin] band_arrival [column_arrival]
+    set arrivals {}
+    dict for {tap_net pins} $::clock_taps {
+        dict set arrivals $tap_net [tap_arrival $tap_net]
+    }
+    set values [lsort -real [dict values $arrivals]]
+    set target [lindex $values [expr {[llength $values] / 2}]]
+    dict for {tap_net arrival} $arrivals {
+        if {$target - $arrival > 0.1} {
+            pad_latency $tap_net [loads_of $tap_net] [list tap_arrival $tap_net] $target sg13g2_buf_4
+        }
+        set master [trim_tap $tap_net $target]
+        puts [format "%-32s %4d sinks at %.3f ns, %.3f ns with %s" [$tap_net getName] \
+            [llength [dict get $::clock_taps $tap_net]] $arrival [tap_arrival $tap_net] $master]
+    }
+    set arrivals [lmap tap_net [dict keys $::clock_taps] { tap_arrival $tap_net }]
+    puts [format "Taps from %.3f to %.3f ns against %.3f ns" [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] $target]
+}
+
 # FANOUT
 # The tree builder drove the 32 leaf buffers of clk_cfg from one root, over
 # the fanout limit of 8. Such loads are split into groups of 8 by position,
@@ -318,9 +466,25 @@ proc split_clock_fanout {} {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
         set loads [loads_of $net]
         if {[llength $loads] <= 8} continue
-        foreach pin [cluster_buffers $loads clock_split] { $pin connect $net }
+        set pins $loads
+        while {[llength $pins] > 8} { set pins [cluster_level $pins clock_split] }
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
         puts "[$net getName]: [llength $loads] loads split into groups of 8"
     }
+}
+
+# CLOCK PIN WINDOW
+# The partitions' constraints carry the window of their clock pin's arrival
+# at each corner. Returns the slow corner's.
+proc slow_pin_window {} {
+    set path $::env(PROJECT_ROOT)/constraints/eoc_partition.func.sdc
+    if {![regexp -line {^set clk_core_pin_window \{(.*)\}$} [exec cat $path] -> windows]} {
+        error "no clk_core_pin_window in $path"
+    }
+    return [dict get $windows slow]
 }
 
 # CLK_CFG ARRIVAL
@@ -343,7 +507,9 @@ proc cfg_register_arrival {} {
     sta::redirect_string_begin
     report_dcalc -from [get_pins $gate/CLK] -to [get_pins $gate/GCLK] -scene slow -max -digits 4
     set text [sta::redirect_string_end]
-    if {![regexp {CLK \^ -> GCLK \^.*?\nDelay = ([0-9.]+)} $text -> delay]} {
+    # The fraction is spelled out: after the non-greedy match, Tcl takes the
+    # shortest number, which read 0.1333 ns as 0.
+    if {![regexp {CLK \^ -> GCLK \^.*?\nDelay = (\d+\.\d+)\n} $text -> delay]} {
         error "no rising delay of $gate in\n$text"
     }
     return [expr {[slow_arrival $gate/CLK] + $delay + $below}]

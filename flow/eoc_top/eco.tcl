@@ -34,77 +34,24 @@ foreach inst [$block getInsts] {
 }
 
 # Every change from here on is routed again by the incremental global
-# router, clock buffers included.
+# router.
 global_route -start_incremental
 
-# CLOCK BALANCE
-# The tree stage left the own registers and the clk_cfg registers a little
-# early on purpose. With the routed wires they are brought up to the
-# partitions' flops and the clk_core registers, by plain buffers at the root
-# of each branch. Each buffer adds about 0.11 ns at the slow corner.
+# CLOCK REPORT
+# The tree is left as the tree stage built it. Its arrivals on the
+# extracted wires are reported before and after the repair.
 source $::env(FLOW_LIB)/clock.tcl
 source $::env(PROJECT_ROOT)/flow/eoc_top/clock_tree.tcl
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
-proc add_clock_pads {net loads count} {
-    lassign [[lindex $loads 0] getAvgXY] found x y
-    for {set index 0} {$index < $count} {incr index} {
-        set loads [list [insert_clock_pad $net $loads "clock_eco_pad_[incr ::clock_eco_pad_count]" $x $y]]
-    }
+proc report_clock_arrivals {} {
+    puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns, partition pins %s" \
+        [register_arrival] [cfg_register_arrival] [join [lmap inst [sorted_insts eoc_partition] {
+            format %.3f [block_pin_arrival "[$inst getName]/clk_core"]
+        }]]]
 }
-
-proc pads_for {early} {
-    return [expr {max(0, int(round($early / 0.11)))}]
-}
-
-set target [expr {[partition_pin_arrival] + [partition_insertion]}]
-set count [pads_for [expr {$target - [register_arrival]}]]
-puts [format "partition flops at %.3f ns, own registers at %.3f ns: %d buffers" $target [register_arrival] $count]
-if {$count} {
-    lassign [register_branch [[[ord::get_db_block] findBTerm clk_core] getNet]] branch loads
-    add_clock_pads $branch $loads $count
-}
-set registers [register_arrival]
-set gate_net [[[[ord::get_db_block] findInst [cfg_gate]] findITerm GCLK] getNet]
-set count [pads_for [expr {$registers - [cfg_register_arrival]}]]
-puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns: %d buffers" $registers [cfg_register_arrival] $count]
-add_clock_pads $gate_net [loads_of $gate_net] $count
-# DISTANT CLOCK LEAVES
-# The tree builder left a few leaf buffers far from their sinks. One in the
-# gap west of partition 3 drove a single flop of the stream column 1.1 mm
-# away, with 393 ps at its clock pin at the typical corner against 150 ps.
-# Moved to the flop, the buffer took 504 ps at its own input instead. Such
-# a leaf net now gets the trunk's repeaters, at most 600 um apart, from its
-# buffer to the centre of its sinks. The net of the clk_cfg gate is left
-# out: the clk_cfg registers are balanced by then, and a chain there cost
-# 0.055 ns of hold after routing.
-set chained 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
-    if {[net_kind $net] ne "leaf"} continue
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_buffer $driver]} continue
-    set loads [loads_of $net]
-    lassign [$driver getLocation] driver_x driver_y
-    set xs {}
-    set ys {}
-    set farthest 0
-    set gated 0
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { set gated 1 }
-    }
-    if {$farthest < 400 * [$block getDbUnitsPerMicron] || $gated} continue
-    foreach iterm $loads { $iterm disconnect }
-    set end [trunk_chain $net $driver_x $driver_y [expr {round([mean_of $xs])}] [expr {round([mean_of $ys])}] \
-        "clock_leaf_repeater[incr chained]"]
-    foreach iterm $loads { $iterm connect $end }
-}
-puts "Clock leaf nets given repeaters: $chained"
+report_clock_arrivals
 
 # PARTITION OUTPUTS
 # repair_design leaves the nets that a partition pin drives alone, and the
@@ -169,14 +116,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "Delay cells at configuration inputs: $delay_cells"
 
-# The pads and buffers change nets that carry extracted parasitics, behind
-# the timer's back, and repair then stopped in OpenSTA's required-time
-# search. The layout is therefore extracted again before any repair.
-if {[info exists ::clock_eco_pad_count] || $chained || $output_buffers || $delay_cells} { extract_and_report "With the clock buffers" }
-puts [format "clk_core registers at %.3f ns, clk_cfg registers at %.3f ns, partition pins %s" \
-    [register_arrival] [cfg_register_arrival] [join [lmap inst [sorted_insts eoc_partition] {
-        format %.3f [block_pin_arrival "[$inst getName]/clk_core"]
-    }]]]
+# The buffers change nets that carry extracted parasitics, behind the
+# timer's back, and repair then stopped in OpenSTA's required-time search.
+# The layout is therefore extracted again before any repair.
+if {$output_buffers || $delay_cells} { extract_and_report "With the new buffers" }
 
 # ROW-BUFFER STRIP
 # Opened again, so that hold buffers of the row inputs can stand next to
@@ -215,6 +158,7 @@ puts "ECO changed $changed cells"
 
 eco_route
 extract_and_report "After the ECO"
+report_clock_arrivals
 
 # The stage fails on any slew, setup or hold miss left.
 if {[sta::max_slew_violation_count] > 0} { error "slew misses left after the ECO" }

@@ -173,6 +173,19 @@ proc insert_clock_pad {net loads name x y {master sg13g2_buf_2}} {
     return [$buffer findITerm A]
 }
 
+# A pad taken out again: its loads go back to its input net.
+proc remove_clock_pad {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 # Buffers in front of the loads of a net, placed at the first load, until the
 # measure is within half a buffer's delay (about 0.06 ns) of the target.
 # Plain buffers track the tree across corners, which delay cells do not.

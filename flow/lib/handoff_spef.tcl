@@ -1,0 +1,19 @@
+read_db $::env(RESULTS_DIR)/6_final.odb
+set design $::env(DESIGN_NAME)
+set out $::env(HANDOFF_DIR)
+
+# NOMINAL
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+file delete $design.totCap
+write_spef $out/${design}_typ.spef
+
+# MAXIMUM AND MINIMUM RC
+# The flow's rules are nominal only. As in sign-off, the slow corner takes
+# every capacitance 12% up and the fast corner 12% down, while resistance
+# stays nominal. Each adjust_rc scales the extracted values, not the last
+# adjusted ones.
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $out/${design}_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+write_spef $out/${design}_fast.spef
