@@ -72,8 +72,9 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SCRIPTS := flow/lib/handoff_spef.tcl scripts/standalone_sdc.tcl flow/lib/abstract.tcl
 
-# Parasitics at each corner, the stand-alone SDC of each mode read with all
-# of them, then Liberty at each corner and the LEF: $(1) level, $(2) folder.
+# The netlist and parasitics at each corner, the stand-alone SDC of each mode
+# read with all of them, then Liberty at each corner and the LEF: $(1) level,
+# $(2) folder.
 define handoff_views
 	mkdir -p $(2)
 	$(call orfs,$(1)) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/lib/handoff_spef.tcl \
@@ -164,8 +165,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/final.done $(if $(filter eoc_partit
   $(HANDOFF_SCRIPTS) constraints/$(1).func.sdc constraints/$(1).shift.sdc
 	rm -rf $(HANDOFF)/$(1)
 	$(if $(filter eoc_top,$(1)),$$(call handoff_views,$(1),$(HANDOFF)/$(1)),mkdir -p $(HANDOFF)/$(1) && cd $(ABSTRACT) && \
-	  cp $(1).lef $(1).func.sdc $(1).shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) $(HANDOFF)/$(1)/)
-	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	  cp $(1).v $(1).lef $(1).func.sdc $(1).shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) $(HANDOFF)/$(1)/)
 	cp $(call results,$(1))/6_final.gds $$@
 
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.done

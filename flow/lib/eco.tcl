@@ -31,6 +31,33 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_US
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
+
+# SRAM INPUTS
+# Sign-off's slow corner reads the wires with the maximum RC, about 11%
+# over the flow's extraction. One SRAM data input at 0.593 ns here read
+# 0.655 ns there against 0.595 ns. An SRAM input over 0.5 ns here gets a
+# buffer of its own beside the macro.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] < 0.5} continue
+        lassign [$iterm getAvgXY] found x y
+        set name "sram_input_buffer_[incr sram_buffers]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set inner [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    }
+}
+puts "Buffers at SRAM inputs: $sram_buffers"
 repair_design_helper
 
 # repair_design also splits two nets of u_regs that sign-off passes at a
@@ -46,6 +73,11 @@ if {[llength $fanout_buffers]} {
     remove_buffers {*}$fanout_buffers
     puts "Removed fanout buffers: $fanout_buffers"
 }
+# The extractor's pick logic read +0.317 ns here and -0.022 ns at
+# sign-off. Setup is repaired to 0.365 ns, which reaches the two pick_map
+# endpoints under it and leaves the port paths (cfg_rdata at +0.367 ns)
+# and with them the timing views alone.
+repair_timing -setup -setup_margin 0.365 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 eco_legalize $before

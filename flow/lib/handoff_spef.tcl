@@ -1,6 +1,17 @@
+source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set design $::env(DESIGN_NAME)
 set out $::env(HANDOFF_DIR)
+
+# NETLIST
+# The flow's netlist leaves out the antenna diodes, whose pins the SPEF
+# loads, so the hand-off netlist is written again with them. Fill, taps and
+# other physical-only cells stay out.
+set removed {}
+foreach name [find_physical_only_masters] {
+    if {[[[ord::get_db] findMaster $name] getType] ne "CORE_ANTENNACELL"} { lappend removed $name }
+}
+write_verilog -remove_cells $removed $out/$design.v
 
 # NOMINAL
 define_process_corner -ext_model_index 0 X
