@@ -11,6 +11,9 @@ include formal/formal.mk
 include scripts/checks.mk
 
 SIGNOFF_CORES ?= 12
+# --record renews runs/signoff.csv from the run (a release run from a clean
+# checkout); without it the run is compared with that file.
+SIGNOFF_FLAGS ?=
 
 .PHONY: help test bench lint signoff-function signoff-early signoff signoff-runs
 
@@ -70,7 +73,7 @@ signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory handoff-eoc_partition handoff-eoc_top || failed="$$failed flow"; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-scan check-clock own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory report-paths || failed="$$failed report-paths"; \

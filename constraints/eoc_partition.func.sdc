@@ -24,6 +24,12 @@ set_clock_latency -source [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $clk_core
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The SRAMs' inputs are held to 0.1 ns of hold uncertainty. Repair left one
+# data input at its 0.03 ns margin, and the new routes of the ECO and
+# sign-off's minimum RC took it to -0.006 ns.
+set_clock_uncertainty -hold 0.1 [get_pins -of_objects \
+    [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
 set_max_transition -clock_path 0.4 [all_clocks]
 
 # DESIGN RULES

@@ -477,6 +477,27 @@ report and GDS another 1 min 12 s. The sign-off run
 (``build/signoff-closure/partition``) fails only on its record, since
 ``runs/signoff.csv`` has no row for the partition yet.
 
+After the RTL changes under the freeze (runs/rtl_freeze.rst) the rebuilt
+partition passed the flow's checks (setup +0.317 ns, hold +0.030 ns) but
+failed sign-off on two SRAM data inputs (``A_DIN[7]`` of both lane-1
+macros, 0.655 ns against 0.595 ns, 0.593 ns in the flow) and on one
+extractor path (``flags[2]`` to ``pick_map[9]``, -0.022 ns). The gap
+between the flow's extraction and sign-off's maximum RC was 0.34 ns on
+that path, against 0.23 ns before. The stage now gives every SRAM input
+over 0.5 ns a ``sg13g2_buf_4`` of its own beside the macro, and repairs
+setup to 0.365 ns. That margin reaches the two ``pick_map`` endpoints
+under it and stops short of the port paths (``cfg_rdata`` at +0.367 ns).
+The next sign-off run passed those and failed hold by 0.006 ns at an SRAM
+data input (``A_DIN[18]`` of ``u_sram_pair0_lane1``), which the hold
+repair had left at its 0.03 ns margin and which the new routes and
+sign-off's minimum RC took to -0.006 ns. Buffers put in front of SRAM
+inputs by their hold slack before the new routes did not hold: read
+there, the same input showed over 0.08 ns and came out at 0.009 ns. The
+partition constraints therefore give the SRAM clock pins 0.1 ns of hold
+uncertainty, so that every repair step keeps 0.05 ns more at the SRAM
+inputs. This last change was made for the clean run and was not tried in
+the working build first.
+
 Top ECO
 -------
 
