@@ -11,8 +11,8 @@ streams in row order and sends them, two records a cycle, on a 64-bit
 AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 Ports, stream words and registers are given in the interface note. Planned
-size, as synthesized: 4 x 15,056 partition cells and 18,833 top cells,
-79,057 in all, with 16 single-port and 2 two-port 256x32 SRAMs
+size, as synthesized: 4 x 15,054 partition cells and 18,833 top cells,
+79,049 in all, with 16 single-port and 2 two-port 256x32 SRAMs
 (Synthesized size).
 
 Clocks and modes
@@ -316,7 +316,7 @@ Synthesized size
 ~~~~~~~~~~~~~~~~
 
 The requirements estimate 14,000 cells for the partition and 10,000 for the
-top. The RTL synthesizes to 15,056 and 18,833 standard cells, 8% and 88%
+top. The RTL synthesizes to 15,054 and 18,833 standard cells, 8% and 88%
 more (``make cell-counts``, table in runs/cell_counts_by_module.txt). The counts are taken from Yosys with ABC
 area mapping and the hierarchy kept, before scan insertion and repair, with
 the partition at ``ROW_FIFO_DEPTH`` 1 and the SRAMs counted apart.
@@ -332,11 +332,11 @@ Partition module                    Cells  Flops  Share  Main contents
                                                          32 flags), mask gates
 ``eoc_drain``                       1,695  208    11.3%  Five-word skid (170 flops), header and summary words
 ``eoc_row_fifo``                    1,260  588    8.4%   One slot of 586 bits
-``eoc_bank_pairs``                  562    131    3.7%   Pair states and frame counts
+``eoc_bank_pairs``                  560    130    3.7%   Pair states and frame counts
 ``eoc_record_build``                259    58     1.7%   Stage W register
 ``eoc_frame_buffer``                254    128    1.7%   Read capture of all four SRAMs
 SRAM wrappers, partition level      16     0      0.1%   Tie cells
-Total                               15,056 3,060  100%
+Total                               15,054 3,059  100%
 =================================== ====== ====== ====== ====================================================
 
 =================================== ====== ====== ====== ====================================================
@@ -359,7 +359,7 @@ Total                               18,833 3,316  100%
 In the partition the difference comes from storage of row width, and every
 such register is one the specification asks for:
 
-- 2,218 of the 3,060 flops hold a row or its masks: the stage I pin register
+- 2,218 of the 3,059 flops hold a row or its masks: the stage I pin register
   and the held beat 0 (Partition, edges 0 and 1), the row FIFO slot at the
   least accepted depth (Row FIFO), the extractor's own row (Extractor) and
   the column masks (interface note, registers). Flops are 20% of the cells
@@ -372,7 +372,7 @@ such register is one the specification asks for:
 - The extractor has 4,273 cells besides its flops, for the row load, the
   hit-map selects and the pick logic. The counters' adders and the read mux
   fill most of the rest. Buffers are 975 cells.
-- At the planned depth of 2 the partition would be 18,860 cells (depth
+- At the planned depth of 2 the partition would be 18,858 cells (depth
   variant of the same ``make cell-counts`` run).
 
 At the top, three blocks make up 84% of the cells:
@@ -393,8 +393,9 @@ data input. One register did no work: at depth 1 the row FIFO kept a 2-bit
 write index that never left 0, and the slot's load enable decoded it. With
 constant indices for a single slot (runs/rtl_freeze.rst) the row FIFO went
 from 2,511 to 1,260 cells and the partition from 16,306 to 15,056. The
-counts cover synthesis only. Scan, clock-tree and repair cells of the routed blocks
-are not part of this comparison.
+dead drain-order register of the bank pairs took two more cells off. The
+counts cover synthesis only. Scan, clock-tree and repair cells of the
+routed blocks are not part of this comparison.
 
 Power
 -----
