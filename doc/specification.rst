@@ -472,6 +472,14 @@ arrival: port budgets count from the mean register arrival on both sides.
   uncertainty and the capture flop's setup leaves about 1.5 ns, to which an
   early SRAM clock adds.
 
+Measured on the layouts of the clean run (runs/make_signoff_2.rst), the
+pins lie inside their windows at every corner (1.553 to 1.638 ns slow,
+1.067 to 1.144 ns typical, 0.785 to 0.854 ns fast), insertion is at most
+3.163 ns and skew at most 0.491 ns. Not met: the top's own ``clk_core``
+sinks spread 0.308 ns at the slow corner and 0.318 ns at the fast one
+against 0.3 ns, and the ``clk_cfg`` registers reach 1.245 ns at the fast
+corner, under the window's 1.28 ns.
+
 - ``clk_cfg`` comes from a clock gate with test enable on ``clk_core``,
   opened every second cycle by a toggle register and held open in scan mode,
   so both modes reach the ``clk_cfg`` registers through the same cells.

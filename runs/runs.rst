@@ -24,6 +24,11 @@ top_routed_2, first ECOs     eoc_top       ECO       -0.053   n/a      +0.019   
 make_signoff_1 (0c4df1c)     eoc_top       sign-off  +0.070   0        +0.023    0         0     427,130
 top_routed_2, ECO 4 fixes    eoc_top       sign-off  +0.121   0        +0.017    0         0     427,286
 top_routed_2, final          eoc_top       sign-off  +0.128   0        +0.033    0         0     428,280
+partition, RTL changes, ECO  eoc_partition sign-off  -0.022   n/a      +0.029    0         0     n/a
+partition, SRAM input ECO    eoc_partition sign-off  +0.075   0        -0.006    0         0     n/a
+top_routed_3, first pass     eoc_top       routed    +0.064   0        +0.023    0         0     408,327
+make_signoff_2 (e045283)     eoc_partition sign-off  +0.075   0        +0.033    0         0     363,834
+make_signoff_2 (e045283)     eoc_top       sign-off  +0.311   0        -0.005    0         0     411,090
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -31,6 +36,7 @@ sign-off rows of the top, hold is the worst of both modes at the fast
 corner. Records: first_synthesis.rst, workload_buffering.rst,
 partition_signoff_1.rst, partition_signoff_2.rst,
 partition_signoff_3.rst, top_routed_1.rst, top_routed_2.rst,
-make_signoff_1.rst, rtl_freeze.rst. runs/signoff.csv holds the figures of
-partition_signoff_3 and of the final top sign-off run (top_routed_2),
-which the ``record`` check compares against.
+make_signoff_1.rst, rtl_freeze.rst, top_routed_3.rst, make_signoff_2.rst.
+runs/signoff.csv holds the figures of both sign-off runs of make_signoff_2,
+which the ``record`` check compares against. The first-pass row of
+top_routed_3 is the flow's own final report.

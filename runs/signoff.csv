@@ -1,30 +1,30 @@
 name,figure,value
 eoc_partition,bench_cycles,7147
 eoc_partition,bench_stream_records_per_cycle,1.9966
-eoc_partition,cell_area_um2,366068
+eoc_partition,cell_area_um2,363834
 eoc_partition,core_area_um2,1.08668e+06
 eoc_partition,die_area_um2,1.13486e+06
 eoc_partition,excepted_endpoints,0
 eoc_partition,exceptions,1
-eoc_partition,hold_slack_ns,0.028908
+eoc_partition,hold_slack_ns,0.033116
 eoc_partition,period_ns,7.2
-eoc_partition,power_mw,44.6739
-eoc_partition,setup_slack_ns,0.1991
-eoc_partition,synth_cells,16306
-eoc_partition,timed_endpoints,21862
-eoc_partition,wire_length_um,1.20321e+06
+eoc_partition,power_mw,44.8282
+eoc_partition,setup_slack_ns,0.074734
+eoc_partition,synth_cells,15054
+eoc_partition,timed_endpoints,21841
+eoc_partition,wire_length_um,1.17844e+06
 eoc_top,bench_cycles,7147
 eoc_top,bench_stream_records_per_cycle,1.9966
-eoc_top,cell_area_um2,428280
+eoc_top,cell_area_um2,411090
 eoc_top,core_area_um2,5.87212e+06
 eoc_top,die_area_um2,6.0042e+06
 eoc_top,excepted_endpoints,8
 eoc_top,exceptions,6
-eoc_top,hold_slack_ns,0.032554
+eoc_top,hold_slack_ns,-0.004776
 eoc_top,max_delays_ns,2
 eoc_top,period_ns,7.2
-eoc_top,power_mw,236.176
-eoc_top,setup_slack_ns,0.128429
+eoc_top,power_mw,233.68
+eoc_top,setup_slack_ns,0.311146
 eoc_top,synth_cells,18833
 eoc_top,timed_endpoints,22823
-eoc_top,wire_length_um,1.95353e+06
+eoc_top,wire_length_um,1.98387e+06

@@ -11,15 +11,17 @@ AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 ![eoc_top, routed](runs/layout.png)
 
-The design is **not signed off**, because the one `make signoff` from a
-clean checkout was made on the commit before the top's last ECO fixes and
-failed at the top (runs/make_signoff_1.rst). On the final commit, in the
-working build, both levels pass their whole `signoff` run (SIGNOFF PASS,
-runs/top_routed_2.rst and partition_signoff_3) and every own check of the
-plan passes, flat timing and the clock table through both levels
-included. Both levels are routed to GDS with their hand-off views. RTL
-freeze is declared at commit d146d79 (runs/rtl_freeze.rst). Every open
-item stands in `signoff/pending`.
+The design is **not signed off**. The second `make signoff` from a clean
+checkout (commit e045283, runs/make_signoff_2.rst) gave SIGNOFF PASS for
+`eoc_partition` and SIGNOFF FAIL for `eoc_top`, on one hold path at
+-0.005 ns (`m_axis_tready`) and five pins of one scan net at 1.098 ns of
+slew. The clock table through both levels fails on the top's own
+`clk_core` sinks (spread 0.308 to 0.318 ns against 0.3 ns) and on the
+`clk_cfg` registers at the fast corner, and flat timing reads hold
+-0.050 ns at the fast corner. Both levels are routed to GDS with their
+hand-off views. RTL freeze is declared at commit d146d79 with two later
+changes recorded under its rules (runs/rtl_freeze.rst). Every open item
+stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,40 +30,45 @@ coverage figures come from the frozen RTL.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.199 ns (slow), hold +0.029 ns (fast), SIGNOFF PASS | partition_signoff_3, make_signoff_1 |
-| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.128 ns (slow), hold +0.033 ns (fast), both modes, SIGNOFF PASS | top_routed_2 |
-| Flat timing across both levels | slack >= 0 | setup +0.271 ns, hold +0.081 ns (slow); hold +0.012 ns (fast); both modes | top_routed_2 |
-| Insertion delay, every sink, both levels | <= 5.1 ns | 3.410 ns at most (slow), 1.698 ns (fast) | top_routed_2 |
-| Clock skew, both levels | <= 0.7 ns | 0.596 ns (slow), 0.376 ns (fast), both modes | top_routed_2 |
-| Partition clock pins | one budget of 2.0 ns for all four | 1.642 ns at the slow corner, spread 0.031 ns | top_routed_2 |
-| Partition utilization | near 52% | 51.9% (core 1041.6 x 1043.3 um) | partition_signoff_3 |
-| Outlines | from 52% utilization | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze |
-| Channels between partitions | <= 50 um | 35.04 um, all R0, in order | top_routed_2 |
-| Hold buffers | < 10% of cell area | partition 0.89%, top 4.34% | top_routed_2 |
-| Static IR drop | <= 1.5% each level, 3% in all | partition 0.13%, top 0.13%, sum 0.259% | top_routed_2 |
-| Clock-path slew | <= 0.4 ns (SDC) | partition 182 ps, top 227 ps (slow) | top_routed_2 |
-| TopMetal2 spacing (TM2.bR) | >= 5 um | no marker in the top's GDS | top_routed_2 |
+| Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.075 ns (slow), hold +0.033 ns (fast), SIGNOFF PASS | make_signoff_2 |
+| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.311 ns (slow), hold -0.005 ns (fast), SIGNOFF FAIL | make_signoff_2 |
+| Flat timing across both levels | slack >= 0 | setup +0.371 ns, hold +0.064 ns (slow); hold -0.050 ns (fast, func) | make_signoff_2 |
+| Partition clock pins | in each corner's window, within 0.1 ns | 1.553 to 1.638 ns (slow, window 1.55 to 1.75), spread 0.086 ns | make_signoff_2 |
+| Insertion delay, every sink, both levels | <= 5.1 ns, in each corner's window | 3.163 ns at most (slow); 1.245 ns at the fast corner, under the 1.28 ns window | make_signoff_2 |
+| Clock skew, both levels | <= 0.7 ns | 0.491 ns (slow), 0.318 ns (fast) | make_signoff_2 |
+| Top's own sinks of one clock | spread <= 0.3 ns | 0.308 ns (slow), 0.318 ns (fast) | make_signoff_2 |
+| Partition utilization | near 52% | 51.7% | make_signoff_2 |
+| Outlines | die-area goals of the limits | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze, make_signoff_2 |
+| Static IR drop | <= 1.5% each level | partition 0.093%, top 0.101% | make_signoff_2 |
 | Stream throughput | >= 1.9 records a cycle | 1.9966, no record dropped | bench `test=workload` |
-| Partition cells | about 14,000 | 16,306 synthesized (15,248 without buffers) at `ROW_FIFO_DEPTH` 1 | partition_signoff_3 |
-| Top cells | about 10,000 | 18,833 synthesized | top_routed_2 |
-| Mutants caught, all / control | 85% / 70% | partition 97% / 95%; top 97% / 95% | partition_signoff_3; top_routed_2 |
-| Coverage, lines / branches | 90% / 90% | partition 99.7% / 97.2%; top 99.6% / 97.5% | partition_signoff_3; top_routed_2 |
-| DRC and LVS | clean | both levels clean | top_routed_2 |
-| Scan chains | every chain flushes | 4 chains at both levels, all flush | top_routed_2 |
+| Partition cells | about 14,000 | 15,054 synthesized at `ROW_FIFO_DEPTH` 1 | runs/cell_counts_by_module.txt |
+| Top cells | about 10,000 | 18,833 synthesized | runs/cell_counts_by_module.txt |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 96.7% / 95% | make_signoff_2 |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 98.5%; top 99.8% / 98.0% | make_signoff_2 |
+| DRC and LVS | clean | both levels clean | make_signoff_2 |
+| Scan chains | every chain flushes | every chain of both levels flushes | make_signoff_2 |
+
+The remaining own checks (four-state, hold buffers, channels, TopMetal2
+spacing, clock slew, IR sum) were not run by `make signoff` on that run,
+because its own-check step stops at the first failing target; see
+runs/make_signoff_2.rst for what was run by hand afterwards.
 
 ## Open items
 
-- `make signoff` from a clean checkout has been run once, on commit
-  0c4df1c, before the top's last ECO fixes. It gave SIGNOFF PASS for the
-  partition and SIGNOFF FAIL for the top on one slew, one clock pin and
-  the missing record, and flat timing and clock slew failed there. On the
-  final commit these pass in the working build, but the clean run has not
-  been repeated.
-- The locked planned sizes are twice the requirements' estimates of
-  14,000 and 10,000 cells; the top synthesizes to 18,833 cells.
-- Four mutants survive at the bench (doc/verification.rst, Mutant check).
-  One of them, `request_write` inverted where `eoc_config_slave` issues a
-  request, is not explained.
+- `eoc_top` sign-off: hold -0.005 ns from `m_axis_tready` to
+  `u_stream_output/m_axis_tvalid` at the fast corner, and one scan net
+  that the ECO left at a fanout of 11 with 1.098 ns of slew.
+- Clock table: the top's own `clk_core` sinks spread 0.308 ns (slow) to
+  0.318 ns (fast) against 0.3 ns, and the `clk_cfg` registers reach
+  1.245 ns at the fast corner against the window's 1.28 ns
+  (runs/top_routed_3.rst says what would be tried next).
+- Flat timing at the fast corner reads hold -0.050 ns, with the row bus
+  at -0.032 ns.
+- The hand-off package (`make handoff`, views, integration notes and a
+  release run) is built by make but its views are not committed, and no
+  `[[rebuilt]]` entry is in the sign-off configurations yet.
+- Two mutants survive at the top; neither changes a port, and each has a
+  proof that stands for it (doc/verification.rst, Mutant check).
 
 ## Documents
 
@@ -93,8 +100,8 @@ and the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`, cells and SRAMs).
 | `make bench` | The testbench on the RTL of both levels, through `signoff` |
 | `make formal` | The SymbiYosys proofs |
 | `make place` | Both levels through placement |
-| `make handoff-eoc_partition handoff-eoc_top` | Both levels to GDS and the hand-off views in `build/flow/handoff/` |
-| `make signoff` | Every level from the RTL to GDS, then `signoff` at both levels and the own checks |
+| `make handoff` | Both levels to GDS with the hand-off views, pin and budget tables in `build/flow/handoff/` (after `make check-clock`) |
+| `make signoff` | Every level from the RTL to GDS, then `signoff` at both levels, the own checks and the worst paths; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `make test` runs `signoff` for lock, design, bench, mutants and coverage at
 both levels, the proofs, the partition's flow through placement with its
