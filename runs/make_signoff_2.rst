@@ -21,7 +21,7 @@ signoff eoc_partition            28 passed, setup +0.075 ns, hold +0.033 ns, IR 
 signoff eoc_top                  27 passed; slack and electrical failed                      FAIL
 check-scan                       Every chain of both levels flushes                          PASS
 check-clock                      See below                                                   FAIL
-own-checks                       Not run by make signoff; see below                          not run
+own-checks                       Not run by make signoff; run by hand in the clone after it  FAIL
 report-paths                     Worst paths of both sign-off runs                           done
 ================================ =========================================================== ========
 
@@ -68,3 +68,25 @@ A repair of the two top misses was tried afterwards in the working build
 on this run's routed top: hold repaired to 0.06 ns in the top ECO and
 ``repair_design`` run once more after it. The stage stopped on a slew
 miss left after its new routes, and the change was not kept.
+
+Own checks, run by hand in the same clone after ``make signoff`` ended
+(``make own-checks``, 01:51 to 02:03):
+
+================================ =========================================================== ========
+Check                            Result                                                      Verdict
+================================ =========================================================== ========
+check-flat-timing                func slow +0.371 / +0.064 ns, shift slow +22.285 / +0.064,  FAIL
+                                 func fast hold -0.050 ns, shift fast hold -0.052 ns
+check-four-state                 No control output X or Z, both levels                       PASS
+check-hold-buffers               Partition 1.32%, top 1.03% of cell area                     PASS
+check-channels                   Four partitions R0 west to east, no channel over 50 um      PASS
+check-tm2-spacing                No wide TopMetal2 lines closer than 5 um                    PASS
+check-clock-slew                 Worst 237.8 ps (top, slow) against 400 ps                   PASS
+check-ir-sum                     0.194% of the supply through both levels                    PASS
+================================ =========================================================== ========
+
+Flat timing's boundary lines put the row bus at -0.032 ns of hold at the
+fast corner (``row3_data[193]`` into ``u_partition3``), the record stream
+at +0.117 ns and configuration at +0.316 ns. The partition's timing view
+gives the row inputs +0.030 ns at the top, so the flat netlist reads the
+row bus about 0.06 ns worse than the view.

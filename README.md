@@ -48,10 +48,11 @@ coverage figures come from the frozen RTL.
 | DRC and LVS | clean | both levels clean | make_signoff_2 |
 | Scan chains | every chain flushes | every chain of both levels flushes | make_signoff_2 |
 
-The remaining own checks (four-state, hold buffers, channels, TopMetal2
-spacing, clock slew, IR sum) were not run by `make signoff` on that run,
-because its own-check step stops at the first failing target; see
-runs/make_signoff_2.rst for what was run by hand afterwards.
+The other own checks were not run by `make signoff` on that run, because
+its own-check step stops at the first failing target. Run by hand in the
+same clone afterwards, four-state, hold buffers (partition 1.32%, top
+1.03%), channels, TopMetal2 spacing, clock slew (237.8 ps worst) and IR
+sum (0.194%) pass, and flat timing fails as above (runs/make_signoff_2.rst).
 
 ## Open items
 
