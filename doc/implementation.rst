@@ -338,10 +338,13 @@ The plan of the specification, Clocking, is met as follows.
   partitions 1 and 2, two equal arms of 1,100 um and four equal taps of
   550 um that end 15 um under each pin. Repeaters stand at most 600 um
   apart, because each buffer costs about 0.1 ns, more than the wire
-  between two of them. Equal arms stay equal whatever the wires turn out
-  to be. Buffers ahead of the trunk's root bring the pins to the middle of
-  the partitions' slow window (Specification, Clocking), read from the
-  partition constraints.
+  between two of them. Equal arms are equal in length, but not in routed
+  layer: with clock nets free to use Metal3 the pins came out 0.10 ns
+  apart, and in the clean run, on Metal4 and up, 0.086 ns
+  (runs/top_routed_3.rst, runs/make_signoff_2.rst). Buffers ahead of the
+  trunk's root bring the pins to the middle of the partitions' slow
+  window (Specification, Clocking), read from the partition constraints,
+  less the 0.14 ns that routing added to the estimate.
 - The own registers hang on a second tree from the trunk's root, so that
   the feed from the port is common to both levels. An H of equal arms
   along the band (arms of 1,116, 558, 279 and 140 um) gives 16 taps, one
@@ -353,7 +356,8 @@ The plan of the specification, Clocking, is met as follows.
   so that every register is the same number of buffers from the root. The
   row-buffer strip holds no clock sink.
 - The taps then differ mainly by their number of sinks, from 42 to 361,
-  about 0.14 ns from the lightest to the busiest. The band is padded at
+  about 0.14 ns from the lightest to the busiest at the placement estimate
+  (the tree stage's log of the passes in runs/top_routed_3.rst). The band is padded at
   its root to the column's mean, a tap more than 0.1 ns early gets a pad,
   and each tap's first buffer is sized from ``sg13g2_buf_16`` down to
   ``sg13g2_buf_2``, whichever brings the tap nearest the median. A pad

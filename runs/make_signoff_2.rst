@@ -29,8 +29,8 @@ The top's misses, both by a few ps:
 
 - slack: hold -0.005 ns at the fast corner, both modes, from
   ``m_axis_tready`` to ``u_stream_output/m_axis_tvalid``. The flow's own
-  final report read +0.034 ns there, and sign-off's minimum RC takes the
-  rest.
+  final report gave +0.034 ns as its worst hold slack at the fast corner;
+  its figure for this path was not read.
 - electrical: five pins of one scan net at 1.098 ns against 1.0 ns at the
   slow corner (``ANTENNA_59/A``, ``u_stream_output/buffer_q[157]/SCD``).
   The flow's ECO report left its driver ``u_stream_output/place11733`` at

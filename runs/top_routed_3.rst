@@ -44,7 +44,9 @@ Passes on the way
   on Metal5 and the west arm 543 um on Metal3 and 552 um on Metal5; the
   east arm's net carried 0.272 pF against 0.208 pF, and the pins read
   1.772 to 1.874 ns, 0.102 ns apart. With Metal4 and up the four pins
-  came out within 0.023 ns.
+  came out within 0.023 ns in the next pass, and within 0.086 ns in the
+  clean run (make_signoff_2), so the layer rule narrows the spread but
+  does not fix it.
 - First complete pass (working build, stopped after its ECO). The flow
   read setup +0.064 ns and hold +0.023 ns, hold buffers 0.4% of the cell
   area. The clock table failed: the pins arrived at 1.815 to 1.838 ns
@@ -79,14 +81,17 @@ Own ``clk_core`` registers, spread, fast    0.376 ns            0.318 ns
 Skew over all sinks, slow / fast            0.596 / 0.376 ns    0.491 / 0.318 ns
 Insertion, latest sink, slow / fast         3.410 / 1.698 ns    3.163 / 1.563 ns
 Partition pins, slow                        1.627 to 1.658 ns   1.553 to 1.638 ns
-Own register spread at the tree stage, slow not measured        0.234 ns (est.)
-Hold buffers, top, share of cell area       4.34%               0.0% (flow)
+Own sinks' spread at the tree stage, slow   not measured        0.234 ns (est.)
+Hold buffers, top, share of cell area       4.34%               1.03%
 Top sign-off setup / hold                   +0.128 / +0.033 ns  +0.311 / -0.005 ns
 Clock buffers added by the ECO              pads and repeaters  none
 =========================================== =================== ===================
 
-The spread at the tree stage is the own registers' with the placement
-estimate in the first complete pass (``clock_sinks.tcl`` on 4_cts). The
+The spread at the tree stage is that of the own ``clk_core`` registers and
+the two-port SRAMs' clock pins of the band, with the placement estimate
+(``clock_sinks.tcl`` on 4_cts). It was read in the pass whose clock nets
+were still free to use Metal3, not in the clean run. The hold buffers are
+``check-hold-buffers`` on the clean run's layout. The
 late end is still the busiest slices of the band (the merger's queues
 and the stream's relays near x = 3,300 um), and the ``clk_cfg`` registers
 came out early at the fast corner. What is open, and what would be tried

@@ -41,8 +41,8 @@ coverage figures come from the frozen RTL.
 | Outlines | die-area goals of the limits | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze, make_signoff_2 |
 | Static IR drop | <= 1.5% each level | partition 0.093%, top 0.101% | make_signoff_2 |
 | Stream throughput | >= 1.9 records a cycle | 1.9966, no record dropped | bench `test=workload` |
-| Partition cells | about 14,000 | 15,054 synthesized at `ROW_FIFO_DEPTH` 1 | runs/cell_counts_by_module.txt |
-| Top cells | about 10,000 | 18,833 synthesized | runs/cell_counts_by_module.txt |
+| Partition cells | about 14,000 | 15,054 synthesized at `ROW_FIFO_DEPTH` 1 | make_signoff_2 (`synth_cells`); by module in runs/cell_counts_by_module.txt |
+| Top cells | about 10,000 | 18,833 synthesized | make_signoff_2 (`synth_cells`); by module in runs/cell_counts_by_module.txt |
 | Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 96.7% / 95% | make_signoff_2 |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 98.5%; top 99.8% / 98.0% | make_signoff_2 |
 | DRC and LVS | clean | both levels clean | make_signoff_2 |
