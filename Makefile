@@ -53,7 +53,7 @@ signoff-early: early-inputs
 # Every target runs, so that one failure hides no other, and the count is
 # of the targets that ran.
 CI_TARGETS := signoff-function formal ci-flow signoff-early check-floorplan check-floorplan-fault \
-  check-clock-fault check-pins-fault
+  check-clock-fault check-pins-fault check-antenna-fault check-eco-log-fault
 
 test:
 	@passed=""; failed=""; \

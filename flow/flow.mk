@@ -106,7 +106,12 @@ $(FLOW_BUILD)/eoc_top/synth.done: $(FLOW_BUILD)/eoc_top/synth.hash
 	$(call orfs,eoc_top) do-yosys-canonicalize do-yosys
 	cp $< $@
 
-TOP_FLOORPLAN_FILES := $(addprefix flow/eoc_top/,floorplan.tcl layout.tcl macros.tcl row_buffers.tcl pdn.tcl)
+TOP_FLOORPLAN_FILES := $(addprefix flow/eoc_top/,floorplan.tcl layout.tcl macros.tcl row_buffers.tcl pdn.tcl global_place.tcl)
+
+# The top's global placement hook moves the SRAMs' read registers to their
+# pins ahead of the scan stitching. It is set here rather than in the
+# configuration, which synthesis hashes; the floorplan stamp hashes it.
+PLACE_HOOK_eoc_top = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eoc_top/global_place.tcl
 
 $(FLOW_BUILD)/eoc_top/floorplan.hash: $(FLOW_BUILD)/eoc_top/synth.done $(ABSTRACT)/eoc_partition.lef FORCE
 	@$(FLOW_STAMP) $@ $< $(ABSTRACT)/eoc_partition.lef $(ABSTRACT)/eoc_partition_slow.lib \
@@ -118,7 +123,7 @@ $(FLOW_BUILD)/eoc_top/floorplan.done: $(FLOW_BUILD)/eoc_top/floorplan.hash
 	cp $< $@
 
 $(FLOW_BUILD)/eoc_top/place.done: $(FLOW_BUILD)/eoc_top/floorplan.done
-	$(call orfs,eoc_top) do-place
+	$(call orfs,eoc_top) do-place $(PLACE_HOOK_eoc_top)
 	$(call orfs,eoc_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	$(call report_timing,eoc_top,3_place)
 	$(call flow_image,$(TOP_RESULTS)/3_place.odb,$(FLOW_BUILD)/eoc_top/eoc_top_placed.png)
@@ -195,11 +200,11 @@ ECO_SCRIPT_eoc_top = flow/eoc_top/eco.tcl
 
 define eco
 $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/route.done FORCE
-	@$(FLOW_STAMP) $$@ $$< $(ECO_SCRIPT_$(1)) flow/lib/eco_route.tcl $(wildcard flow/$(1)/clock_tree.tcl)
+	@$(FLOW_STAMP) $$@ $$< $(ECO_SCRIPT_$(1)) flow/lib/eco_route.tcl $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/clock_trim.tcl)
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/eco.hash
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_4_eco
-	! grep -q '^\[ERROR' $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/5_4_eco.log
+	flow/lib/check_eco_log.sh $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/5_4_eco.log
 	test $(call results,$(1))/6_1_fill.odb -nt $(call results,$(1))/5_route.odb
 	cp $$< $$@
 
@@ -375,28 +380,47 @@ check-scan-fault: final-eoc_partition
 # CLOCK TREE
 # Arrivals at every register and SRAM clock pin, one session for each level,
 # mode and corner, then the table through both levels. With several corners in
-# one session, OpenSTA gives clk_cfg one latency up to its gate for all.
+# one session, OpenSTA gives clk_cfg one latency up to its gate for all. Each
+# corner reads its hand-off SPEF, the extraction that sign-off and flat timing
+# read (maximum RC slow, nominal typical, minimum RC fast). The flow's nominal
+# SPEF is read too, in func mode at the slow and fast corners, for one line a
+# corner that compares the two readings; only the first is judged.
 CLOCK_BUILD = $(FLOW_BUILD)/clock
 CLOCK_WINDOWS = --insertion-window slow=2.65:3.25 --insertion-window typ=1.77:2.22 --insertion-window fast=1.28:1.64
 
-check-clock: final-eoc_partition final-eoc_top
+# $(1) level, $(2) mode, $(3) corner, $(4) SPEF, $(5) table
+define clock_arrivals
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_latency.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(basename $(notdir $(5))) CORNERS=$(3) CHECK_SDC=$(CURDIR)/constraints/$(1).$(2).sdc \
+	  CLOCK_SPEF=$(4) LATENCY_OUT=$(5)
+endef
+
+check-clock: $(HANDOFF)/eoc_partition/eoc_partition.gds $(HANDOFF)/eoc_top/eoc_top.gds
 	mkdir -p $(CLOCK_BUILD)
 	for level in eoc_partition eoc_top; do \
 	  for mode in func shift; do \
 	    for corner in slow typ fast; do \
-	      $(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/clock_latency.tcl \
-	        RUN_LOG_NAME_STEM=clock_$${mode}_$$corner CORNERS=$$corner CHECK_SDC=$(CURDIR)/constraints/$$level.$$mode.sdc \
-	        LATENCY_OUT=$(CLOCK_BUILD)/$$level.$$mode.$$corner.tsv || exit 1; \
+	      $(call clock_arrivals,$$level,$$mode,$$corner,$(HANDOFF)/$$level/$${level}_$$corner.spef,$(CLOCK_BUILD)/$$level.$$mode.$$corner.tsv) \
+	        || exit 1; \
 	    done; \
 	    { head -n 2 $(CLOCK_BUILD)/$$level.$$mode.slow.tsv; \
 	      tail -q -n +3 $(CLOCK_BUILD)/$$level.$$mode.slow.tsv $(CLOCK_BUILD)/$$level.$$mode.typ.tsv \
 	        $(CLOCK_BUILD)/$$level.$$mode.fast.tsv; } > $(CLOCK_BUILD)/$$level.$$mode.tsv; \
 	  done; \
+	  for corner in slow fast; do \
+	    $(call clock_arrivals,$$level,func,$$corner,$(FLOW_BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.spef,$(CLOCK_BUILD)/$$level.nominal.$$corner.tsv) \
+	      || exit 1; \
+	  done; \
+	  { head -n 2 $(CLOCK_BUILD)/$$level.nominal.slow.tsv; \
+	    tail -q -n +3 $(CLOCK_BUILD)/$$level.nominal.slow.tsv $(CLOCK_BUILD)/$$level.nominal.fast.tsv; } \
+	    > $(CLOCK_BUILD)/$$level.nominal.tsv; \
 	done
 	scripts/clock_table.py --partition-func $(CLOCK_BUILD)/eoc_partition.func.tsv \
 	  --partition-shift $(CLOCK_BUILD)/eoc_partition.shift.tsv --top-func $(CLOCK_BUILD)/eoc_top.func.tsv \
 	  --top-shift $(CLOCK_BUILD)/eoc_top.shift.tsv --partition-func-sdc constraints/eoc_partition.func.sdc \
-	  --partition-shift-sdc constraints/eoc_partition.shift.sdc $(CLOCK_WINDOWS) --out $(CLOCK_BUILD)/clock_table.txt
+	  --partition-shift-sdc constraints/eoc_partition.shift.sdc $(CLOCK_WINDOWS) \
+	  --partition-nominal $(CLOCK_BUILD)/eoc_partition.nominal.tsv --top-nominal $(CLOCK_BUILD)/eoc_top.nominal.tsv \
+	  --out $(CLOCK_BUILD)/clock_table.txt
 
 # u_partition2 reaches its pin at 0.760 ns in the kept tables (func, fast),
 # below its window. A partition SDC without the window must fail as well.

@@ -13,10 +13,10 @@ CHECK_PYTHON = $(or $(PYTHON_EXE),python3)
 PARTITION_COPIES = u_partition0 u_partition1 u_partition2 u_partition3
 
 OWN_CHECKS = check-flat-timing check-four-state check-hold-buffers check-channels check-tm2-spacing \
-  check-clock-slew check-ir-sum
+  check-clock-slew check-ir-sum check-antenna
 OWN_CHECK_FAULTS = $(addsuffix -fault,$(OWN_CHECKS))
 
-.PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-flat-timing-partition \
+.PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-eco-log-fault check-flat-timing-partition \
   check-tm2-spacing-pdn check-flat-timing-grt check-clock-slew-grt
 .PHONY: check-flat-timing-cut-fault report-paths
 
@@ -298,3 +298,42 @@ check-ir-sum-fault:
 	  echo "ir_sum passed 1.2% and 2.1%"; exit 1; \
 	fi
 	grep 'over 3.0%' $(CHECK_BUILD)/ir_sum_fault.log
+
+# STRICTER ANTENNA CHECK
+# The hand-off GDS of both levels under a run-time copy of the kit's antenna
+# deck that counts, at each metal, only the diodes that a net reaches up to
+# that metal, so that a net across a partition's edge is judged as the
+# chip's DRC will judge it (signoff help closing, ihp-sg13g2). Any gate
+# over the rule fails. The fault case is one gate under a Metal1 plate.
+ANTENNA_BUILD = $(CHECK_BUILD)/antenna
+ANTENNA_THREADS ?= 4
+
+check-antenna:
+	failed=""; \
+	for level in eoc_partition eoc_top; do \
+	  $(CHECK_PYTHON) scripts/antenna_strict.py --gds $(HANDOFF)/$$level/$$level.gds --top $$level \
+	    --work $(ANTENNA_BUILD)/$$level --threads $(ANTENNA_THREADS) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "stricter antenna check failed:$$failed"; exit 1; fi
+
+check-antenna-fault:
+	mkdir -p $(ANTENNA_BUILD)/fault
+	$(CHECK_PYTHON) tests/cases/antenna/make_case.py $(ANTENNA_BUILD)/fault/antenna_case.gds
+	if $(CHECK_PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_BUILD)/fault/antenna_case.gds --top antenna_case \
+	    --work $(ANTENNA_BUILD)/fault --threads 1 > $(ANTENNA_BUILD)/fault.log 2>&1; then \
+	  echo "the stricter antenna check passed a gate under a 100 um2 Metal1 plate"; exit 1; \
+	fi
+	cat $(ANTENNA_BUILD)/fault.log
+	grep -q '^FAIL: antenna_case: gate at (0.23, 0.00) um, cumulative ratio 769.2, first over at Ant.b_Metal1$$' \
+	  $(ANTENNA_BUILD)/fault.log
+
+# ECO LOG
+# The ECO stage fails on an error or on a SPEF line that did not attach
+# (STA-1651); the kept case holds such lines from make_signoff_3's top ECO.
+check-eco-log-fault:
+	mkdir -p $(CHECK_BUILD)
+	if flow/lib/check_eco_log.sh tests/cases/eco_log/5_4_eco.log > $(CHECK_BUILD)/eco_log_fault.log 2>&1; then \
+	  echo "check_eco_log passed a log with STA-1651 warnings"; exit 1; \
+	fi
+	cat $(CHECK_BUILD)/eco_log_fault.log
+	grep -q '^FAIL: .*: 4 SPEF lines did not attach (STA-1651)$$' $(CHECK_BUILD)/eco_log_fault.log

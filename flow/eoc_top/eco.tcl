@@ -66,12 +66,15 @@ set before [eco_state]
 # router.
 global_route -start_incremental
 
-# CLOCK REPORT
-# The tree is left as the tree stage built it. Its arrivals on the
-# extracted wires are reported before and after the repair.
+# CLOCK REPORT AND TRIM
+# The tree stage's arrivals on the extracted wires are reported, the
+# partition pins and the own registers are trimmed into their windows at
+# both corners (clock_trim.tcl), and the arrivals are reported again after
+# each repair round.
 source $::env(FLOW_LIB)/clock.tcl
 source $::env(PROJECT_ROOT)/flow/eoc_top/clock_tree.tcl
 source /opt/signoff/sdc.tcl
+source $::env(PROJECT_ROOT)/flow/eoc_top/clock_trim.tcl
 set ::clock_tree_built 1
 
 proc report_clock_arrivals {} {
@@ -81,11 +84,18 @@ proc report_clock_arrivals {} {
         }]]]
 }
 report_clock_arrivals
+trim_partition_pins
+trim_own_registers
+report_trimmed_clock
 
 # PARTITION OUTPUTS
 # repair_design leaves the nets that a partition pin drives alone, and the
 # partition's drivers are sized for its 10 fF port load. Where the slew at
 # such a pin comes over 0.8 ns, its loads move behind a buffer at the pin.
+# The antenna diodes beside the pin stay on the partition's net, where the
+# new buffer's input now is: moved with the loads, they left that input
+# unprotected, and the stricter antenna deck read ratios up to 280 against
+# 200 on Metal4 at seven such buffers (make_signoff_3's GDS).
 # Sign-off's slow corner reads the wires 12% heavier, and one net at
 # 0.99 ns here read 1.054 ns there.
 set output_buffers 0
@@ -104,12 +114,13 @@ foreach inst [sorted_insts eoc_partition] {
         $buffer setPlacementStatus PLACED
         set outer [odb::dbNet_create $block ${name}_net]
         foreach load [$net getITerms] {
-            if {$load eq $iterm} continue
+            if {$load eq $iterm || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
             $load disconnect
             $load connect $outer
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $outer
+        lappend ::trim_changed_nets $net
     }
 }
 puts "Buffers at partition outputs: $output_buffers"
@@ -142,13 +153,23 @@ foreach bterm [$block getBTerms] {
     }
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $inner
+    lappend ::trim_changed_nets $net
 }
 puts "Delay cells at configuration inputs: $delay_cells"
 
 # The buffers change nets that carry extracted parasitics, behind the
 # timer's back, and repair then stopped in OpenSTA's required-time search.
-# The layout is therefore extracted again before any repair.
-if {$output_buffers || $delay_cells} { extract_and_report "With the new buffers" }
+# The layout is therefore extracted again before any repair. The changed
+# nets lose their wires first: left in place, a wire still ended on the pins
+# that had moved to the new net, the extraction listed them under the old
+# one, and about 100 nets a corner did not attach to the netlist (STA-1651,
+# make_signoff_3), so that they were timed on the placement estimate while
+# the rest read the extraction. Without their wires, the changed nets are
+# estimated from placement, and said so, until the first round routes them;
+# every later extraction covers every net. The stage fails on STA-1651.
+set changed_nets [trim_destroy_wires]
+puts "Changed nets without wires until routed: $changed_nets"
+if {$changed_nets} { extract_and_report "With the new buffers" }
 
 # ROW-BUFFER STRIP
 # Opened again, so that hold buffers of the row inputs can stand next to
@@ -197,6 +218,7 @@ for {set round 1} {1} {incr round} {
     global_route -start_incremental
     extract_and_report "After ECO round $round"
     report_clock_arrivals
+    report_trimmed_clock
     set misses [eco_misses]
     if {![llength $misses] || $round == 3} break
     puts "ECO round $round left [join $misses {, }] misses"
