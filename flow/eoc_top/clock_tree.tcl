@@ -134,10 +134,24 @@ proc build_partition_trunk {} {
     }
     set y [expr {$y - round(15.0 * $dbu)}]
 
+    # The feed starts with a repeater at the port. With the first one 550 um
+    # away, the port's sg13g2_buf_4 drove that wire: 0.11 ns at the slow
+    # corner and 0.05 at the fast one on sign-off's parasitics, the worst
+    # ratio of the trunk, and the next repeater's slow input took 0.17 ns
+    # more (make_signoff_3).
     set port [$block findBTerm clk_core]
     set box [$port getBBox]
-    set feed [trunk_chain [$port getNet] [$box xMax] [$box yMin] [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}] $y \
-        clock_trunk_feed]
+    set x0 [$box xMax]
+    set y0 [$box yMin]
+    set x1 [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}]
+    set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y - $y0)) / double($dbu) / $::trunk_spacing)))}]
+    set feed [$port getNet]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [create_clock_buffer clock_trunk_feed_[expr {$index + 1}] \
+            [expr {$x0 + ($x1 - $x0) * $index / double($count)}] [expr {$y0 + ($y - $y0) * $index / double($count)}]]
+        [$buffer findITerm A] connect $feed
+        set feed [[$buffer findITerm X] getNet]
+    }
     set root [trunk_chain $feed [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}] $y \
         [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}] $y clock_trunk_root]
 

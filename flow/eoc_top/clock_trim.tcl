@@ -69,46 +69,57 @@ proc own_register_span {} {
 }
 
 # PARTITION PINS
-# Each candidate is a master for the tap and one for a pad behind it, or no
-# pad. A smaller tap adds up to 0.02 ns at the slow corner and next to
+# Each candidate is a master for the tap and one or two pads behind it, or
+# no pad. A smaller tap adds up to 0.02 ns at the slow corner and next to
 # nothing at the fast one; a pad adds about 0.09 and 0.04 ns. Nothing
 # smaller than sg13g2_buf_4 drives a partition's pin, and nothing smaller
 # than sg13g2_buf_8 drives it without a pad, to keep the pin's slew.
 proc trim_partition_pins {} {
     set windows [sdc_pin_window]
     set block [ord::get_db_block]
+    set pad_choices [concat [list {}] [lmap master $::trim_pad_masters { list $master }] \
+        [list {sg13g2_buf_16 sg13g2_buf_16}]]
     foreach inst [sorted_insts eoc_partition] {
         set pin "[$inst getName]/clk_core"
         set tap [driver_of [[$inst findITerm clk_core] getNet]]
         set tap_master [[$tap getMaster] getName]
         set name clock_trim_[$inst getName]
         lassign [corner_arrivals $pin] slow fast
-        set best [list [window_margin $slow $fast $windows] $tap_master none $slow $fast]
-        foreach master [concat none $::trim_pad_masters] {
-            if {$master ne "none"} { pad_behind $tap $name $master }
+        set best [list [window_margin $slow $fast $windows] $tap_master {} $slow $fast]
+        foreach pads $pad_choices {
+            set driver $tap
+            set count 0
+            foreach master $pads {
+                pad_behind $driver ${name}_[incr count] $master
+                set driver [$block findInst ${name}_$count]
+            }
             set tap_choices [lsort -unique [list $tap_master sg13g2_buf_8]]
-            if {$master ne "none"} { set tap_choices [lsort -unique [concat $tap_master $::trim_pad_masters]] }
+            if {[llength $pads]} { set tap_choices [lsort -unique [concat $tap_master $::trim_pad_masters]] }
             foreach tap_choice $tap_choices {
                 $tap swapMaster [[ord::get_db] findMaster $tap_choice]
                 lassign [corner_arrivals $pin] padded_slow padded_fast
                 set margin [window_margin $padded_slow $padded_fast $windows]
-                puts [format "  candidate %s: tap %s, pad %s: %.3f/%.3f ns, margin %.3f ns" $pin $tap_choice $master \
+                puts [format "  candidate %s: tap %s, pads {%s}: %.3f/%.3f ns, margin %.3f ns" $pin $tap_choice $pads \
                     $padded_slow $padded_fast $margin]
                 if {$margin > [lindex $best 0]} {
-                    set best [list $margin $tap_choice $master $padded_slow $padded_fast]
+                    set best [list $margin $tap_choice $pads $padded_slow $padded_fast]
                 }
             }
             $tap swapMaster [[ord::get_db] findMaster $tap_master]
-            if {$master ne "none"} { remove_clock_pad [$block findInst $name] }
+            for {} {$count > 0} {incr count -1} { remove_clock_pad [$block findInst ${name}_$count] }
         }
-        lassign $best margin tap_choice master slow_after fast_after
-        if {$master ne "none"} {
-            pad_behind $tap $name $master
-            lappend ::trim_changed_nets [[$tap findITerm X] getNet] [[[$block findInst $name] findITerm X] getNet]
+        lassign $best margin tap_choice pads slow_after fast_after
+        set driver $tap
+        set count 0
+        foreach master $pads {
+            lappend ::trim_changed_nets [[$driver findITerm X] getNet]
+            pad_behind $driver ${name}_[incr count] $master
+            set driver [$block findInst ${name}_$count]
+            lappend ::trim_changed_nets [[$driver findITerm X] getNet]
         }
         $tap swapMaster [[ord::get_db] findMaster $tap_choice]
-        puts [format "Clock trim %s: %.3f/%.3f ns (slow/fast), tap %s, %s behind it, %.3f/%.3f ns, margin %.3f ns" \
-            $pin $slow $fast $tap_choice $master $slow_after $fast_after $margin]
+        puts [format "Clock trim %s: %.3f/%.3f ns (slow/fast), tap %s, pads {%s}, %.3f/%.3f ns, margin %.3f ns" \
+            $pin $slow $fast $tap_choice $pads $slow_after $fast_after $margin]
     }
 }
 

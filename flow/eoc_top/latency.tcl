@@ -34,45 +34,33 @@ if {[register_arrival] < $target - 0.06} {
 }
 
 # TRUNK TO ITS WINDOW
-# The pins are brought towards the middle of the partitions' slow window,
-# less 0.08 ns, by buffers ahead of the trunk's root. A buffer adds about
-# 0.1 ns there, and the nearest count leaves the estimate at 1.555 to
-# 1.561 ns. The offset is a choice of pad count, not a measured routing
-# delay: routed, the pins came out at 1.567 to 1.661 ns with the west taps'
-# pads below (make_signoff_3). The own registers hang below the trunk's
-# root and move with the pins.
+# The pins are brought to the middle of the partitions' slow window less
+# 0.14 ns at the placement estimate, by buffers ahead of the trunk's root.
+# Routed, on sign-off's parasitics, the pins came 0.08 to 0.10 ns later
+# than this estimate (make_signoff_3). The ECO's clock trim then puts one or
+# two buffers behind each tap, whose sizes step the pin by 0.09 to 0.2 ns in
+# steps of 5 to 25 ps, since a single buffer's 0.09 ns is wider than the
+# band that both corners' windows leave a pin (about 60 ps at the slow
+# corner). The own registers hang below the trunk's root and move with it.
+# The west taps had a buffer ahead of them to match the east taps at
+# nominal RC. On sign-off's parasitics it cost 0.038 ns at the slow corner
+# and 0.003 ns at the fast one, and without it the four pins lie within
+# 0.06 ns of each other, so it is gone.
 set window [slow_pin_window]
 set trunk_pin [[[ord::get_db_block] findInst clock_trunk_root_1] findITerm A]
 pad_nearest [$trunk_pin getNet] [list $trunk_pin] partition_pin_arrival \
-    [expr {([lindex $window 0] + [lindex $window 1]) / 2 - 0.08}]
-
-# WEST TAPS
-# Routed, the trunk's east taps came 0.07 to 0.10 ns after its west taps,
-# which the placement estimate does not show: 1.553 and 1.567 ns against
-# 1.638 and 1.631 ns in make_signoff_2, and 1.714 and 1.728 ns against
-# 1.818 and 1.774 ns in top_routed_5 at sign-off's slow RC. The east arm
-# runs beside the record streams in the band. Each west tap gets one
-# sg13g2_buf_16 pad, which adds 0.095 ns at the slow corner.
-lassign [[[ord::get_db_block] findInst clock_trunk_root_1] getLocation] trunk_x trunk_y
-foreach inst [sorted_insts eoc_partition] {
-    set box [$inst getBBox]
-    if {([$box xMin] + [$box xMax]) / 2 > $trunk_x} continue
-    set tap [driver_of [[$inst findITerm clk_core] getNet]]
-    set tap_pin [$tap findITerm A]
-    lassign [$tap_pin getAvgXY] found x y
-    insert_clock_pad [$tap_pin getNet] [list $tap_pin] clock_pad_[incr ::clock_pad_count] $x $y sg13g2_buf_16
-}
+    [expr {([lindex $window 0] + [lindex $window 1]) / 2 - 0.14}]
 
 # REGISTER ROOT
 # In top_routed_5 the own registers started at 1.312 ns at the fast corner,
 # against the window's 1.28 ns, behind a sg13g2_buf_16 pad ahead of the
-# trunk's root (0.04 ns at the fast corner) that the west taps' pads now
-# replace. The register root gets that pad instead.
+# trunk's root (0.04 ns at the fast corner). The register root keeps that
+# pad, and the ECO's trim adds more where the fast window needs them.
 set root_pin [$::clock_register_root findITerm A]
 lassign [$root_pin getAvgXY] found x y
 insert_clock_pad [$root_pin getNet] [list $root_pin] clock_pad_[incr ::clock_pad_count] $x $y sg13g2_buf_16
 estimate_parasitics -placement
-puts [format "partition pins at %s after the west taps' pads, own registers at %.3f ns" \
+puts [format "partition pins at %s, own registers at %.3f ns" \
     [join [lmap inst [sorted_insts eoc_partition] { format %.3f [block_pin_arrival "[$inst getName]/clk_core"] }]] \
     [register_arrival]]
 
