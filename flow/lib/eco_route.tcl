@@ -27,7 +27,14 @@ proc eco_route {} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental
+    # The incremental router reroutes only the changed nets round the
+    # others. At the top, with the stream column full, it stopped on
+    # GRT-0232 where a full global route of the same layout had no
+    # overflow, so that is run instead. Every wire is routed again anyway.
+    if {[catch {global_route -end_incremental} message]} {
+        puts "Incremental global routing stopped ($message), every net is routed again"
+        global_route -verbose
+    }
 
     # DETAILED ROUTING AND ANTENNAS
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
