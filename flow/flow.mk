@@ -106,12 +106,7 @@ $(FLOW_BUILD)/eoc_top/synth.done: $(FLOW_BUILD)/eoc_top/synth.hash
 	$(call orfs,eoc_top) do-yosys-canonicalize do-yosys
 	cp $< $@
 
-TOP_FLOORPLAN_FILES := $(addprefix flow/eoc_top/,floorplan.tcl layout.tcl macros.tcl row_buffers.tcl pdn.tcl global_place.tcl)
-
-# The top's global placement hook moves the SRAMs' read registers to their
-# pins ahead of the scan stitching. It is set here rather than in the
-# configuration, which synthesis hashes; the floorplan stamp hashes it.
-PLACE_HOOK_eoc_top = POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eoc_top/global_place.tcl
+TOP_FLOORPLAN_FILES := $(addprefix flow/eoc_top/,floorplan.tcl layout.tcl macros.tcl row_buffers.tcl pdn.tcl)
 
 $(FLOW_BUILD)/eoc_top/floorplan.hash: $(FLOW_BUILD)/eoc_top/synth.done $(ABSTRACT)/eoc_partition.lef FORCE
 	@$(FLOW_STAMP) $@ $< $(ABSTRACT)/eoc_partition.lef $(ABSTRACT)/eoc_partition_slow.lib \
@@ -123,7 +118,7 @@ $(FLOW_BUILD)/eoc_top/floorplan.done: $(FLOW_BUILD)/eoc_top/floorplan.hash
 	cp $< $@
 
 $(FLOW_BUILD)/eoc_top/place.done: $(FLOW_BUILD)/eoc_top/floorplan.done
-	$(call orfs,eoc_top) do-place $(PLACE_HOOK_eoc_top)
+	$(call orfs,eoc_top) do-place
 	$(call orfs,eoc_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	$(call report_timing,eoc_top,3_place)
 	$(call flow_image,$(TOP_RESULTS)/3_place.odb,$(FLOW_BUILD)/eoc_top/eoc_top_placed.png)

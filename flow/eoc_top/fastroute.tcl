@@ -4,15 +4,7 @@
 # gcell edges, mostly on Metal3, so the top keeps less in reserve.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment TopMetal1 0.1
-
-# With the output FIFO's read registers at their SRAMs' pins, the band east
-# of the first SRAM overflowed by two Metal5 gcell edges. A hundred
-# congestion iterations cleared them, but detoured one net of the stream
-# output 4.3 mm round the column (1.8 ns of setup at global route). Metal5
-# is 17% used, so it keeps half the reserve instead.
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
 
 # Clock nets keep to Metal4 and up, so that every horizontal run of the
 # trunk and the register tree lies on Metal5. Free to take Metal3 as well,
