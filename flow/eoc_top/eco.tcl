@@ -92,10 +92,12 @@ report_trimmed_clock
 # repair_design leaves the nets that a partition pin drives alone, and the
 # partition's drivers are sized for its 10 fF port load. Where the slew at
 # such a pin comes over 0.8 ns, its loads move behind a buffer at the pin.
-# The antenna diodes beside the pin stay on the partition's net, where the
-# new buffer's input now is: moved with the loads, they left that input
-# unprotected, and the stricter antenna deck read ratios up to 280 against
-# 200 on Metal4 at seven such buffers (make_signoff_3's GDS).
+# The loads take their antenna diodes with them, and the new buffer gets a
+# diode of its own beside its input. Without one, the stricter antenna deck
+# read ratios up to 280 against 200 on Metal4 at seven such buffers
+# (make_signoff_3's GDS). Kept on the partition's net instead, the loads'
+# diodes held the net's far end and its slew at up to 1.41 ns
+# (top_routed_7e).
 # Sign-off's slow corner reads the wires 12% heavier, and one net at
 # 0.99 ns here read 1.054 ns there.
 set output_buffers 0
@@ -114,12 +116,16 @@ foreach inst [sorted_insts eoc_partition] {
         $buffer setPlacementStatus PLACED
         set outer [odb::dbNet_create $block ${name}_net]
         foreach load [$net getITerms] {
-            if {$load eq $iterm || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            if {$load eq $iterm} continue
             $load disconnect
             $load connect $outer
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $outer
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${name}_diode]
+        $diode setLocation $x [expr {$bottom - round(8.0 * [$block getDbUnitsPerMicron])}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
         lappend ::trim_changed_nets $net
     }
 }
