@@ -67,9 +67,14 @@ plusargs (see Verification).
        up to 0.75 ns, and a three-cycle read loop through a two-entry skid
        gives 0.67 beats a cycle.
      - medium
-     - Read data registered at the macro pins. The output stage holds four
-       beats and reads on credits.
-     - Placed timing of the read path at the slow corner (runs, placement), and bench runs ``test=workload`` and ``test=toggle``.
+     - Read data registered straight from the macro pins in the RTL, with no
+       logic between. The output stage holds four beats and reads on
+       credits. The registers stand where the placer puts them: moved next
+       to the pins, the top did not route (runs/top_routed_7.rst).
+     - Bench runs ``test=workload`` and ``test=toggle``, and make_signoff_3,
+       whose worst top setup path is this read at +0.226 ns with 0.68 ns of
+       wire after the SRAM (Specification, Timing). Not in the layout: the
+       registers at the pins.
    * - DR7
      - A scan clock mux lets ``clk_cfg`` sinks skip the divider in shift, so
        they arrive up to 0.85 ns early and scan hops lose hold.
@@ -150,3 +155,164 @@ plusargs (see Verification).
      - None. The interface allows only frames of rows 0 to 511 in order. An
        assertion in the RTL (``a_one_mark_in_flight``) flags a breach.
      - Every bench run evaluates the assertion.
+
+Clock gating plan
+-----------------
+
+The clock gating plan of release 1.1 (Specification, Power) was reviewed
+before any RTL or layout change, by working scan, reset, enable timing,
+pin windows and boundary hold through it with the plan's own figures. The
+plan carries the fixes below. Rows marked planned are covered once the
+gating is built; none of them is run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - GR1
+     - An enable is launched at full insertion but must settle before the
+       rising edge at its gate. A gate at a partition pin loses 1.47 ns of the
+       cycle, and even one buffer level above its flops loses 0.16 to 0.20 ns,
+       more than the pick's +0.075 ns.
+     - high
+     - No gate in the trunk or at a partition pin. A gate takes the place of
+       the clock buffer one level above its leaf buffers, wide banks get cloned
+       gates, and an enable needs 0.3 ns of slow-corner slack in the ungated
+       layout or comes from a register.
+     - Clock-gating setup checks of every gate at the slow corner, per level
+       and flat (planned).
+   * - GR2
+     - A gate counted as a sink of the tree above puts its flops four cell
+       delays late, and skew reaches 0.79 to 0.87 ns against 0.7 ns.
+     - high
+     - The gate's delay counts inside the partition's 1.4 ns pad target and
+       inside each branch's balance. Gated and free sinks are shown apart in
+       the clock table.
+     - ``make check-clock`` with gated and free sinks per instance at three
+       corners (planned).
+   * - GR3
+     - One buffer more on the row input registers turns the row bus hold of
+       +0.033 ns negative, and gated first relay stages add skew on every
+       partition output.
+     - high
+     - The row input registers and the first relay stage at each partition
+       boundary stay free, and their clock arrival is kept.
+     - Flat hold at the fast corner of ``row_data`` and the record buses
+       (planned).
+   * - GR4, GT4, GT5
+     - With a synchronous reset, no listed enable is true during reset, so
+       masks, counters and queues would keep their values, and the
+       ``clk_cfg`` registers would see no edge in a cfg reset.
+     - high
+     - Every register with a reset value clears asynchronously from the
+       synchronized reset (``RESET_B``), so a gated bank resets without a
+       clock edge. Registers without a reset value hold through a reset,
+       gated or not. The plan says so, and recovery and removal are timed
+       at the gated clock pins.
+     - Bench case with masks and counters written, a 4-cycle core reset in
+       mid-traffic and a read after release, and the same for a cfg reset
+       in each ``cfg_phase`` (planned).
+   * - GR5
+     - An enable formed from its own bank is launched behind its gate, so the
+       whole gated branch comes off the enable path.
+     - medium
+     - The gate list marks such enables. Their gate drives the flops directly,
+       or the term comes from a free register.
+     - Clock-gating setup check of those gates (planned).
+   * - GR6
+     - Paths from free into gated registers lose hold, and paths from gated
+       into free ones lose setup, by whatever delay a gated branch keeps.
+     - medium
+     - Gated branches carry no extra delay (GR2). SRAM clock pins are never
+       gated. The crossings on the worst paths are listed with their slack.
+     - Per-level hold report from free to gated registers and setup report from
+       gated to free ones (planned).
+   * - GR7
+     - At the 512-record cap the merger queues load in about 0.98 of cycles, so
+       ``entry_q`` fails the 75% rule where power matters, and the rule counted
+       flops per enable, not per gate.
+     - medium
+     - ``entry_q`` is left free. The rule is applied per gate after cloning, at
+       the full-rate workload.
+     - ``scripts/bank_activity.py`` on a full-rate run at the record cap
+       (planned).
+   * - GR8, GT1
+     - Shift reaches every flop through the test enable, but ``scan_enable`` is
+       a constant in shift mode, so no mode times it into the gates, and chain
+       hops between free and gated flops see 0.2 to 0.4 ns of skew.
+     - high
+     - Shift mode keeps ``scan_enable`` timed from the falling edge of the 50
+       ns clock, with clock-gating checks at every gate. Chains keep each gated
+       bank together.
+     - Shift-mode hold and clock-gating reports at the fast corner, and the
+       chain flush (planned).
+   * - GR9
+     - The Timing section gave no top figures.
+     - medium
+     - Filled from make_signoff_4.
+     - Specification, Timing.
+   * - GR10
+     - The reference of the row input registers' clock was unclear.
+     - low
+     - Named as the launch reference of ``row_data``.
+     - Specification, Timing.
+   * - GR11
+     - The top's saving of 8 to 14 mW did not follow from the stated method,
+       which gives 12.7 to 16.9 mW.
+     - low
+     - The estimate is stated by the method and corrected.
+     - Sign-off power of the gated layout (planned).
+   * - GT2
+     - A flush cannot tell a test enable on ``scan_enable`` from one on
+       ``scan_mode``, and capture through the gates was not stated.
+     - medium
+     - Capture follows the functional enables. A check asserts that every test
+       enable is driven by ``scan_enable``.
+     - Chain flush with every gate enable forced low, and a netlist check of
+       the test enables in CI (planned).
+   * - GT3
+     - A gate enable from state outside the chains is unknown in capture.
+     - low
+     - ``cfg_phase`` is held high in scan mode, and no other enable cone
+       reaches non-scan state.
+     - Capture simulation with free enables (planned).
+   * - GT6
+     - Verilog counts 0 to X as a rising edge, so an unknown enable can look
+       like a good reset.
+     - medium
+     - The wrapper's simulation model flags an unknown enable at a clock edge.
+     - Four-state run (planned).
+   * - GT7
+     - A partial-strobe write through a whole-word gate, and a counter written
+       or read in the cycle of its event, had no stated outcome.
+     - medium
+     - Banks with byte strobes or a reset value keep their load mux behind the
+       gate, and the specification gives the outcome of each case.
+     - Directed bench cases (planned).
+   * - GT8
+     - The configuration relays clear only on the core reset, so a read return
+       in flight survives a cfg reset.
+     - medium
+     - Unchanged by gating. The relays' behaviour across a cfg reset is stated.
+     - Bench case with a cfg reset during an access (planned).
+   * - GT9, GT10
+     - Mutants that drop an enable term survive the workload, forcing an enable
+       high is equivalent where the load mux stays, and a zero-delay netlist
+       run can race at a gated bank.
+     - medium
+     - Formal comparison of each gated module with its ungated form, a glitch-
+       free property on the wrapper, and a cover point per enable term. The
+       netlist run gives the gate's model a delay.
+     - SymbiYosys proofs and the mutant check of the gated RTL (planned).
+   * - GT11
+     - The tables listed banks, not gates, and some enables were not exact
+       expressions.
+     - low
+     - The gate list gives one row per gate with its enable, reset value and
+       load mux.
+     - Specification, Power (gate list with the RTL change).

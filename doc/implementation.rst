@@ -371,25 +371,28 @@ The plan of the specification, Clocking, is met as follows.
   partitions 1 and 2, two equal arms of 1,100 um and four equal taps of
   550 um that end 15 um under each pin. Repeaters stand at most 600 um
   apart, because each buffer costs about 0.1 ns, more than the wire
-  between two of them. ``sg13g2_buf_2`` pads ahead of the trunk's root
-  bring the pins to the middle of the partitions' slow window
-  (Specification, Clocking), read from the partition constraints, less
-  0.08 ns. The offset only picks the pad count, which leaves the
-  estimate at 1.555 to 1.561 ns; it is not a measured routing delay.
-- Equal arms are equal in length, but not in routed layer or in the wires
-  beside them. With clock nets free to use Metal3 the pins came out
-  0.10 ns apart (top_routed_3). On Metal4 and up the east arm, which runs
-  along the band beside the record streams, still comes out later once
-  routed, and the placement estimate does not show it. The west pins read
-  1.553 and 1.567 ns against 1.638 and 1.631 ns in the east in
-  make_signoff_2, and 1.714 and 1.728 ns against 1.818 and 1.774 ns in
-  top_routed_5 with sign-off's slow-corner scaling. Each west tap
-  (partitions 0 and 1) therefore gets one ``sg13g2_buf_16`` pad after the
-  trunk has been brought to its window. In top_routed_6 the pads turned
-  the order round, because the east arm also came out faster than in
-  make_signoff_2. Partitions 0 and 1 arrived 0.06 to 0.09 ns after
-  partitions 2 and 3, and the pins stayed within their spread limit
-  (Results).
+  between two of them. The first repeater stands at the port. With the
+  first one 550 um away, the port's ``sg13g2_buf_4`` drove that wire, 0.11
+  ns at the slow corner and 0.05 ns at the fast one on sign-off's
+  parasitics, the worst slow-to-fast ratio of the trunk (make_signoff_3).
+- The pins must lie in both corners' windows on sign-off's parasitics,
+  1.55 to 1.75 ns slow and 0.77 to 0.91 ns fast. There the trunk's fast
+  arrivals are only 0.455 of its slow ones, so a pin has a band of about
+  60 ps at the slow corner: late enough for the fast window, early enough
+  for the slow one. A pad is 0.09 ns, wider than the band, and the
+  placement estimate cannot aim into it. The tree stage therefore brings
+  the pins, by ``sg13g2_buf_2`` pads ahead of the trunk's root, to the
+  middle of the slow window less 0.14 ns at the placement estimate, about
+  0.1 ns below the band once routed, and the top's ECO trims each pin into
+  its band on the extracted wires (Top ECO).
+- Routed, the east arm, which runs along the band beside the record
+  streams, comes out later than the west arm, and the placement estimate
+  does not show it: 0.08 to 0.10 ns at the slow corner in make_signoff_2
+  and top_routed_5. The west taps had an ``sg13g2_buf_16`` pad ahead of
+  them for it until make_signoff_3. On sign-off's parasitics that pad
+  cost 0.038 ns at the slow corner and only 0.003 ns at the fast one,
+  which narrowed the band, so the trim now pads whichever pins need it,
+  behind their taps.
 - The trunk keeps the default spacing. At double spacing (top_routed_4)
   its arrivals fell 0.15 ns at the slow corner and shrank at the fast
   corner to 0.44 of the slow corner's, with the pins at 1.401 to 1.425 ns
@@ -421,12 +424,10 @@ The plan of the specification, Clocking, is met as follows.
   tree's clock wires are estimated with Metal4's resistance and
   capacitance. The platform's values read the first pass's routed register
   tree 0.9 ns late, Metal4's within 0.2 ns.
-- After the west taps' pads, the register root gets one ``sg13g2_buf_16``
-  pad. In top_routed_5 that pad stood ahead of the trunk's root, and the
-  own registers started at 1.312 ns at the fast corner, against the
-  window's 1.28 ns. The west taps' pads take its place on the trunk, and
-  the pad moves to the register root so that the registers keep their
-  delay.
+- After the trunk is aimed, the register root gets one ``sg13g2_buf_16``
+  pad. In top_routed_5 the own registers started at 1.312 ns at the fast
+  corner, against the window's 1.28 ns, and the pad keeps that delay. The
+  ECO's trim adds more pads there if the fast window needs them.
 - The ``clk_cfg`` gate hangs on the clock port itself, and
   ``sg13g2_buf_2`` pads below it delay the ``clk_cfg`` registers. They are
   aimed 0.18 ns after the ``clk_core`` registers' mean at the placement
@@ -503,18 +504,26 @@ In top_routed_4 and top_routed_5 the hook found every branch within
 0.06 ns and added nothing. It leaves the trunk alone. The global route's
 estimate does not see the coupling that makes the east taps late, so it
 cannot even out the trunk's taps, and a step that padded the early
-partition pins here was dropped after top_routed_5. The west taps' pads in
-the tree stage take its place.
+partition pins here was dropped after top_routed_5. The ECO's trim takes
+its place on the extracted wires.
 
 ``make check-clock`` reads every register and SRAM clock pin of both routed
-levels with the extracted parasitics, one session for each level, mode and
-corner (slow, typical and fast), adds each partition copy's pin arrival to
+levels on the hand-off SPEF of each corner, the parasitics that sign-off
+and flat timing read (maximum RC slow, nominal typical, minimum RC fast),
+one session for each level, mode and corner, adds each partition copy's
+pin arrival to
 the partition's own insertion, and writes ``build/flow/clock/clock_table.txt``.
 It fails if a copy's pin lies outside its corner's window, read from the
 partition constraints, if any sink lies outside the corner's insertion
 window, if the top's own sinks of one clock spread by more than 0.3 ns, if
 a sink is later than 5.1 ns, if the skew over all sinks of both levels
 exceeds 0.7 ns, or if the four pins spread by more than 0.1 ns.
+It also reads func mode on the flow's nominal SPEF at the slow and fast
+corners and prints one line a corner against the hand-off reading, which
+is not judged. Until make_signoff_3 the table read the nominal SPEF at
+every corner. On that layout the hand-off SPEF put partitions 2 and 3 at
+0.764 and 0.745 ns at the fast corner, under the window's 0.77 ns, where
+the nominal SPEF gave 0.809 and 0.788 ns.
 ``scripts/clock_sinks.tcl`` gives the top's own sinks by region of the
 floorplan with the earliest and latest of them and their leaf buffers, for
 any stage from the tree on.
@@ -657,15 +666,28 @@ with these differences.
   of make_signoff_2, flat timing through both levels with the hand-off
   SPEF read the row bus 0.047 ns worse than sign-off read it on the
   partition's fast view.
-- The clock tree is left as the tree stage and the global routing hook
-  built it. Its arrivals on the extracted wires are reported before the
-  repair and after each round. The first two passes padded the own
-  registers here and gave distant clock leaves repeaters. The tree stage
-  now builds the tree so that neither is needed.
+- The clock is trimmed on the extracted wires before any repair
+  (``flow/eoc_top/clock_trim.tcl``). For each partition pin the trim
+  times both corners with the tap at its own size or at ``sg13g2_buf_8``,
+  and with no pad, one pad of ``sg13g2_buf_16``, ``_8`` or ``_4``, or two
+  of ``sg13g2_buf_16`` behind the tap, with the tap then down to
+  ``sg13g2_buf_4``. It keeps the choice with the largest worse margin to
+  the pin's two windows. The own registers get ``sg13g2_buf_16`` pads
+  behind the register root's pad, one at a time while each widens their
+  margin to the sinks' insertion windows. Only short nets change, between
+  a buffer and the pad beside it, so every other net keeps its extracted
+  parasitics, and the pins' arrivals are reported at both corners before
+  the repair and after each round.
 - ``repair_design`` leaves the nets that a partition pin drives alone, and
   the partition's drivers are sized for its 10 fF port load. Where the
   slew at such a pin is over 0.8 ns, its loads move behind a
-  ``sg13g2_buf_4`` at the pin. The threshold was set on the nominal
+  ``sg13g2_buf_4`` at the pin. The loads take their antenna diodes with
+  them, and the new buffer gets an ``sg13g2_antennanp`` of its own beside
+  its input, which the partition drives through its own wiring. Without
+  it, seven such inputs read antenna ratios of 250 to 280 under the
+  stricter antenna deck in make_signoff_3, against 200. Kept on the
+  partition's net instead, the far loads' diodes held the net's far end,
+  and its slew read up to 1.41 ns after routing (top_routed_7e). The threshold was set on the nominal
   extraction, which sign-off's slow corner reads 12% heavier: one such
   net at 0.99 ns in the flow read 1.054 ns there.
 - Each AXI4-Lite input gets a ``sg13g2_dlygate4sd3_1`` behind its port
@@ -684,7 +706,17 @@ The buffers are added in the database, behind the timer's back, on nets
 that carry extracted parasitics, and the repair after them stopped with an
 assertion in OpenSTA's required-time search
 (``RequiredVisitor::visitFromToPath``). The layout is therefore extracted
-again once they are in. The placement estimate is put in under the
+again once they are in, after the wires of every changed net are taken
+out. Left in place, a wire still ended on the pins that had moved to the
+new net, the extraction listed them under the old one, and about 100 nets
+a corner did not attach to the netlist (692 STA-1651 warnings in
+make_signoff_3). Those nets were then timed on the placement estimate
+while the rest read the extraction. Now the changed nets are estimated
+from their placement, and logged as such, until the first round routes
+them, and every later extraction covers every net. The stage fails on an
+error or an STA-1651 warning in its log (``flow/lib/check_eco_log.sh``),
+and ``make check-eco-log-fault`` in CI shows it failing on lines kept from
+make_signoff_3. The placement estimate is put in under the
 extracted parasitics, so that a net that repair changes is estimated from
 its placement. Without it such a net fell back to wire load models, and
 ``repair_design`` sized ``sg13g2_buf_1`` repeaters for 400 to 600 um of
@@ -693,7 +725,10 @@ wire that missed the SRAM inputs' 0.6 ns slew limit after routing.
 The repair runs in up to three rounds. Each round repairs slew and hold,
 and setup to 0.05 ns where it is missed, legalizes the new and resized
 cells, routes every signal wire again from the guides and extracts the
-result. The buffers at the partition outputs took setup to -0.148 ns and
+result. Global routing of a round is incremental. When it stops on
+congestion (GRT-0232), as it did at the top with the read registers at
+the SRAM pins, every net is routed globally again, which found no
+overflow on the same layout. The buffers at the partition outputs took setup to -0.148 ns and
 -0.047 ns before repair in top_routed_4 and top_routed_5. A further round
 runs only when slew, setup or hold misses remain after a round's routes,
 which can bring misses of their own through new wires and the router's
@@ -827,20 +862,21 @@ Open items
 ----------
 
 ``make signoff`` from a clean checkout of 72c7d7b (make_signoff_3) gave
-SIGNOFF PASS at both levels, with the clock table inside every limit and
-every own check passing, and the release runs on 19817b4 passed as well
-(release_1.0). Its figures equal those of top_routed_6 in the working
-build. Known weaknesses:
+SIGNOFF PASS at both levels, with every own check of that release passing,
+and the release runs on 19817b4 passed as well (release_1.0). Its figures
+equal those of top_routed_6 in the working build. The flow has changed
+since (top_routed_7); known weaknesses:
 
 - The top ECO times func mode only. Shift mode is judged by sign-off and
-  by flat timing, which pass.
-- The clock margins are small in two places. The ``clk_cfg`` registers
-  arrive 6 ps inside the fast corner's insertion window, and the four
-  partition pins spread 5 ps inside their limit at the slow corner.
-- The clock table reads the flow's nominal SPEF at every corner, while
-  sign-off reads maximum RC at the slow corner and minimum RC at the fast
-  corner.
-- The west taps' pads and the ``clk_cfg`` aim are set from the routed
-  arrivals of earlier passes, not measured in the stage that places
-  them; a change to the band's routing can move the trunk's east taps
-  again.
+  by flat timing.
+- Read on the hand-off SPEF of each corner, release 1.0's layout misses
+  the fast windows at two partition pins and at the top's own registers
+  (Clock trees). The trim fixes that only as finely as its pads allow: in
+  top_routed_7e ``u_partition3`` came out 1 ps inside the slow window.
+- The ECO's extraction after a round reads the clock about 0.09 ns later
+  than the hand-off SPEF of the same layout. The trim therefore runs on
+  the extraction before the first round, and the cause is not known.
+- The ``clk_cfg`` aim is set from the routed arrivals of earlier passes,
+  not measured in the stage that places it.
+- The output FIFO's read registers are not at their SRAMs' pins
+  (Specification, Floorplan): moved there, the top did not route.

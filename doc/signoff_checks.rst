@@ -5,7 +5,7 @@ Headwind-EOC is signed off one level at a time: ``eoc_partition`` with its
 own constraints, then ``eoc_top`` with the partition as a hardened block
 timed through its Liberty view. The signoff tool does not time the two levels
 flat, does not add the levels' IR drops and does not look at several rules of
-the floorplan and the kit. We cover these with seven short scripts of our
+the floorplan and the kit. We cover these with eight short scripts of our
 own in ``scripts/``, each run by a make target in ``scripts/checks.mk``.
 
 Every check reads what the flow has built under ``build/flow`` and writes only
@@ -30,9 +30,12 @@ check-tm2-spacing     Space between wide TopMetal2 lines over a long   At least 
 check-clock-slew      Slew at every clock network pin, 3 corners,      The SDC's ``-clock_path`` limit
                       2 modes                                          (0.4 ns)
 check-ir-sum          Static IR drop of both levels added              At most 3% of the supply
+check-antenna         Antenna ratio of every gate of both hand-off     No gate over the rule without
+                      GDS, counting only diodes reached at or below    diode (200)
+                      each metal
 ===================== ================================================ ================================
 
-``make own-checks`` runs all seven in turn and fails if any fails.
+``make own-checks`` runs all eight in turn and fails if any fails.
 ``make own-check-faults`` runs each check on a planted fault kept in
 ``tests/cases/`` (targets ``check-NAME-fault``) and fails if a fault is not
 caught.
@@ -190,7 +193,11 @@ Clock table through both levels
 ``make check-clock`` measures the clock arrival at every register and SRAM
 clock pin of both routed levels with ``scripts/clock_latency.tcl``, one
 OpenROAD session for each level, mode and corner (slow, typical and fast),
-with the extracted SPEF. Each corner has its own session because OpenSTA
+on that corner's hand-off SPEF: maximum RC at the slow corner, nominal at
+the typical, minimum RC at the fast, as sign-off and flat timing read
+them. Func mode is also read on the flow's nominal SPEF at the slow and
+fast corners, for one line a corner that compares the two readings and is
+not judged. Each corner has its own session because OpenSTA
 gives ``clk_cfg`` one latency up to its gate for every corner loaded. The
 partition is measured from its own ``clk_core`` pin with no source latency.
 ``scripts/clock_table.py`` then adds each copy's pin arrival at the top to
@@ -205,9 +212,9 @@ its one line ``set clk_core_pin_window {slow {LOW HIGH} typ {LOW HIGH} fast
 ====== ========================== ==========================
 Corner Pin window (partition SDC) Insertion window (make)
 ====== ========================== ==========================
-slow   1.55 to 1.75 ns            2.80 to 3.40 ns
-typ    1.05 to 1.21 ns            1.95 to 2.45 ns
-fast   0.77 to 0.91 ns            1.30 to 1.75 ns
+slow   1.55 to 1.75 ns            2.65 to 3.25 ns
+typ    1.05 to 1.21 ns            1.77 to 2.22 ns
+fast   0.77 to 0.91 ns            1.28 to 1.64 ns
 ====== ========================== ==========================
 
 Every corner and mode is checked against these limits:
@@ -283,6 +290,32 @@ is missing, if a report belongs to the other level, or if the sum is over 3%.
 The reports are ``build/signoff/eoc_partition/report.json`` and
 ``build/signoff/eoc_top/report.json`` unless ``IR_PARTITION_REPORT`` or
 ``IR_TOP_REPORT`` is given. Run it with ``make check-ir-sum``.
+
+Stricter antenna check
+----------------------
+
+``make check-antenna`` runs ``scripts/antenna_strict.py`` on the hand-off
+GDS of both levels. The script writes a run-time copy of the kit's KLayout
+antenna deck into the build folder with three edits, each of which must
+match exactly once: every gate is judged by the rule without diode, and at
+each metal a net counts as protected only by a diode that it reaches at or
+below that metal. The kit's deck counts any diode on the net, so it passes
+a gate whose net reaches its driver only through a higher metal, which is
+how a net across a partition's edge looks in the top's GDS
+(``signoff help closing``, ihp-sg13g2). Neither ``signoff`` nor the kit's
+deck sees those. The script lists each gate over the rule with its
+cumulative ratio and the first metal at which it is over, and fails on
+any, on a deck that does not patch, on a report without the metal rules,
+and on a run that does not end within 90 minutes. The fault case draws one
+gate under a Metal1 plate (``tests/cases/antenna/make_case.py``) and is
+run in CI.
+
+On the GDS of make_signoff_3 the partition was clean and the top had 25
+gate shapes over the rule: seven ``partition_output_buffer`` inputs of the
+ECO at ratios of 250 to 280 on Metal4, whose diodes the ECO had moved off
+their net (Implementation, Top ECO), one net into a two-port SRAM's
+``A_ADDR[2]`` at 230.9 on Metal3, and one register input of the stream
+output at 201.2 on Metal5.
 
 Worst paths
 -----------
@@ -435,7 +468,7 @@ Fault cases
 -----------
 
 Each check was seen to fail on a bad input, and ``make own-check-faults``
-repeats all seven.
+repeats all eight.
 
 ======================== =================================================== =====================================================
 Case                     Fault                                               Failure seen
@@ -453,6 +486,8 @@ tm2_close                Two 10 um lines 3 um apart over 200 um, beside      2 T
                          legal pairs
 clock_slew_loaded        First clock leaf net with 50 times its R and C      4 pins over 400 ps, worst 744.3 ps
 ir_sum_over              Reports of 1.2% and 2.1%                            Sum 3.300%
+antenna                  One gate of 0.13 x 1 um under a 1 x 100 um Metal1   Ratio 769.2, first over at ``Ant.b_Metal1``
+                         plate, no diode
 ======================== =================================================== =====================================================
 
 ``check-flat-timing-fault`` first runs the ``flat_timing_cut`` case

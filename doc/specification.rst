@@ -292,6 +292,17 @@ The die is about 4.5 x 1.35 mm and is set from the first synthesis.
   configuration at the west end, relays under each partition, and the two
   two-port SRAMs, merger and output FIFO control under partitions 2 and 3. A
   column about 100 um wide east of partition 3 carries the stream to its pins.
+- The output FIFO's read registers (``read_data``) stand where the placer
+  puts them, near the stream output, up to 1.2 mm from their SRAM, and
+  the SRAM's 5.62 ns clock-to-output meets about 0.7 ns of buffered wire
+  on the way. Moved next to the SRAMs' ``B_DOUT`` pins, the registers
+  drove the same 64 long wires to the stream column instead of the SRAMs
+  driving them. Global routing then overflowed two Metal5 edges in the
+  band, the ECO found 73 antenna violations instead of 36, and its antenna
+  repair rerouted round the full stream column and left a detailed route
+  that did not converge (runs/top_routed_7.rst). The SRAMs stay under
+  partitions 2 and 3, where the merger and the FIFO control that write
+  them sit, because the band under partition 3 is too short for both.
 - In the partition, the row bus pins lie on the north edge in column order and
   every other pin on the south edge. Row storage and extractor fill the north
   and middle. The four SRAMs sit in the south as two rows of two, the upper
@@ -411,6 +422,90 @@ Power
   total, because the drops of the two levels add. The top is fed at the west
   and east ends of its TopMetal2 straps.
 
+Clock gating plan
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 gates the clock of register banks that load rarely. At the
+workload, sign-off reads 44.8 mW for the partition, of which 23.3 mW is
+the clock network and 18.2 mW the flops, and 45.6 mW for the top's own
+logic, of which 18.1 mW is clock and 20.3 mW flops (make_signoff_3). Today
+every register but the ``clk_cfg`` registers is clocked every cycle.
+
+We measured how often each bank loads in the workload run, with enable
+counters bound into the testbench (scripts/bank_activity.py, table in
+runs/bank_activity_workload.txt, 7,132 cycles). A gate is placed when at
+least 16 flops share its enable and that enable is true in at most 75% of
+cycles, counted per gate after cloning and at the full-rate workload. A
+smaller or busier bank is left free, because the gate's own clock load and
+the extra branch of the tree would take most of the saving.
+
+======================================== ======= ========= =============================================
+Bank, per partition copy                 Flops   Loads     Enable
+======================================== ======= ========= =============================================
+``u_regs.column_mask``, 16 words         512     0         the word's write (one gate per word)
+``u_regs.counter[0..4]``                 160     0 to 0.36 an event of that counter, or its write
+``u_regs.cfg_rdata``                     32      0.0008    ``read_request``
+``u_row_input`` held beat 0              298     0.36      ``pin_valid && !pin_beat``
+``u_row_fifo.slots``                     586     0.36      ``push``
+``u_extractor`` data and row             521     0.36      ``head_pop``
+``u_bank_pairs`` frame number, summaries 106     0.0007    ``mark_valid`` and the pair's terms
+``u_drain`` skid words 1 to 4            132     0 to 0.36 the slot's push, or ``pop``
+======================================== ======= ========= =============================================
+
+======================================== ======= ========= =============================================
+Bank, top                                Flops   Loads     Enable
+======================================== ======= ========= =============================================
+``u_merger.header_q``, 4 queues          136     0.0014    the queue's push, or its alignment
+Configuration relays, request and return 296     0.0076    ``in_select || out_select``, a read's return
+Record relays of stages 1 to 3, out and  768     0.35      ``advance``, ``accept`` (one gate each)
+skid data
+``u_stream_output.buffer_q``, 8 entries  528     0.09      the entry's write
+Core counters and read data              96      0.0007    the counter's event or clear, the read
+======================================== ======= ========= =============================================
+
+The gates stop about 59% of the partition's flop-cycles at the workload and
+about 45% of the top's. Left free on purpose:
+
+- the SRAM read captures and the SRAM clock pins of both levels, the row
+  input register (``pin_data``) and the first record relay behind each
+  partition, whose setup and hold margins are the tightest (Timing);
+- ``pick_map`` and ``rec_data`` with skid word 0, which end the
+  partition's worst setup paths;
+- ``u_merger.entry_q``, which loads in 0.71 of cycles here and in about
+  0.98 at the 512-record cap;
+- valid bits, the pipelines' control state, the reset synchronizers, the
+  ``clk_cfg`` toggle and the ``clk_cfg`` registers.
+
+Every gate is the clock-gate wrapper ``eoc_clock_gate`` (``sg13g2_slgcp_1``)
+with its test enable on ``scan_enable``:
+
+- A gate takes the place of the clock buffer one level above its leaf
+  buffers, never in the trunk or at a partition pin, and its delay counts
+  inside the branch's balance and the partition's 1.4 ns pad target. Wide
+  banks get cloned gates. An enable needs 0.3 ns of slack at the slow
+  corner in the ungated layout, or it is taken from a register.
+- Every register with a reset value clears asynchronously from the
+  synchronized reset, so a gated bank resets without a clock edge.
+  Registers without a reset value hold through a reset, gated or not.
+  Banks with byte strobes or a reset value keep their load mux behind the
+  gate.
+- In shift, the test enable opens every gate, so every chain shifts every
+  flop. ``scan_enable`` is timed in shift mode from the falling edge of the
+  50 ns clock into every gate. In capture the gates follow their
+  functional enables, and ``cfg_phase`` is held high in scan mode so that
+  no enable depends on state outside the chains.
+- The gate list, one row per gate with its enable, reset value and load
+  mux, comes with the RTL change.
+
+By flop-cycles, the partition saves (23.3 + 18.2) x 0.59 = 24.5 mW and the
+top (18.1 + 20.3) x 0.45 = 17.3 mW before the tree above the gates and the
+gates themselves, which we put at a fifth to two fifths. That is 15 to
+20 mW per partition copy and 10 to 14 mW at the top's own logic, or 69 to
+92 mW through both levels against the 58.4 mW that the targets ask. It is
+an estimate only, to be replaced by sign-off's power of the gated layout.
+The review of this plan and its fixes are in the design review (Clock
+gating plan).
+
 Clocking
 --------
 
@@ -448,11 +543,10 @@ arrival: port budgets count from the mean register arrival on both sides.
 - The partition constraints carry each corner's window, and its middle as
   source latency, so that one set of constraints serves all four copies at
   every corner.
-- The tree stage holds the trunk to the window. Buffers ahead of the
-  trunk's root bring the pins to the middle of the slow window at the
-  placement estimate, less 0.03 ns that routing added in the first routed
-  pass, so that a change in the port's load or in the register tree does
-  not move the pins.
+- The tree stage aims the trunk about 0.1 ns under the pins' band, by
+  buffers ahead of the trunk's root at the placement estimate, and the
+  top's ECO steps each pin into the band with buffers behind its tap,
+  measured at both corners on the extracted wires.
 - The partition pads its own tree to 1.4 ns at the slow corner behind its
   pin as its constraints drive it (``sg13g2_buf_4``). Driven by the
   trunk, which is how it sits in the top, its flops lie 1.12 to 1.37 ns
@@ -468,21 +562,82 @@ arrival: port budgets count from the mean register arrival on both sides.
   cut by location (Implementation, Clock trees).
 - SRAM clock pins may lead their flops by up to 0.3 ns. Their inputs need
   0.85 ns of hold at the slow corner (0.34 ns fast), and their read path is
-  the longest of the design: 7.2 ns less 5.26 ns clock-to-output, 0.22 ns
-  uncertainty and the capture flop's setup leaves about 1.5 ns, to which an
-  early SRAM clock adds.
+  the longest of the design: 7.2 ns less 5.62 ns clock-to-output (slow
+  corner, as the layouts' timing reports give it), 0.22 ns uncertainty and
+  the capture flop's setup leaves about 1.2 ns, to which an early SRAM
+  clock adds.
 
-Measured on the layouts of the clean run (runs/make_signoff_2.rst), the
-pins lie inside their windows at every corner (1.553 to 1.638 ns slow,
-1.067 to 1.144 ns typical, 0.785 to 0.854 ns fast), insertion is at most
-3.163 ns and skew at most 0.491 ns. Not met: the top's own ``clk_core``
-sinks spread 0.308 ns at the slow corner and 0.318 ns at the fast one
-against 0.3 ns, and the ``clk_cfg`` registers reach 1.245 ns at the fast
-corner, under the window's 1.28 ns.
+Measured on the layouts of release 1.0 (runs/make_signoff_3.rst) with the
+flow's nominal SPEF, every figure met its window and limit: pins 1.567 to
+1.661 ns slow and 0.788 to 0.838 ns fast, every sink 2.686 to 3.042 ns slow
+and 1.286 to 1.501 ns fast, skew at most 0.356 ns, and the top's own sinks
+of one clock within 0.196 ns. Read on the hand-off SPEF of each corner,
+the parasitics that sign-off reads (maximum RC slow, minimum RC fast),
+the same layouts miss the fast windows: partitions 2 and 3 at 0.764 and
+0.745 ns against 0.77 ns, and the top's own registers from 1.270 ns
+against 1.28 ns (runs/top_routed_7.rst). On those parasitics the trunk's
+fast arrivals are 0.455 of its slow ones, where the windows were set
+around 0.5, so each pin has a band of about 60 ps at the slow corner that
+meets both windows. The clock table is now read on the hand-off SPEF,
+and the top's ECO trims each pin into its band on its own extraction
+(Implementation, Top ECO).
 
 - ``clk_cfg`` comes from a clock gate with test enable on ``clk_core``,
   opened every second cycle by a toggle register and held open in scan mode,
   so both modes reach the ``clk_cfg`` registers through the same cells.
+
+Timing
+------
+
+Both levels close at 7.2 ns with little to spare. The paths below set each
+level's margin in make_signoff_3, the clean run of release 1.0, and each
+entry says what that path would need for more, so that a faster grade
+starts from a plan. The RTL is unchanged by this.
+
+================================ ============ ==================================================
+Path                             Slack (ns)   What sets it
+================================ ============ ==================================================
+Partition setup: extractor pick  +0.075       ``flags`` to ``pick_map``, 18 levels of logic,
+                                              4.85 ns of the 6.29 ns path
+Partition setup: drain           +0.107       ``read_pair`` to ``rec_data``, 13 levels and
+                                              2.24 ns of buffered wire over 795 um
+Partition hold: row bus          +0.033       ``row_data`` pin to ``pin_data``, one buffer,
+                                              captured 0.064 ns after the launch reference
+Top setup: two-port SRAM read    +0.226       5.62 ns clock-to-output, then 0.68 ns of
+                                              wire and two buffers over 1,183 um
+Top hold: two-port SRAM inputs   +0.036       ``read_pointer_q`` to ``B_ADDR``, 0.35 ns of
+                                              the SRAM's own hold time
+================================ ============ ==================================================
+
+- Extractor pick. The pick is a loop: each pick clears the two flags it
+  took, and the next pick searches what is left, so it cannot simply be
+  pipelined. More margin needs a shallower search. A two-level search over
+  eight blocks of eight flags, with each block's any-flag and two-flag terms
+  kept in registers and updated with the flags, would roughly halve the
+  levels on the path (an estimate, not synthesized). A row still needs one
+  pick cycle per two groups.
+- Drain. ``read_pair`` selects the SRAM pair for every bit of
+  ``rec_data``, and its one register drives all 32 selects across the
+  partition's south half. A copy of ``read_pair`` beside each half of the
+  word (the register loads only when a drain starts) takes the 2.24 ns of
+  wire out of the path.
+- Row bus hold. The row input registers sit one buffer from their pins,
+  and the partition's tree reaches them 0.06 ns after the launch
+  reference of ``row_data``. More margin
+  needs either a minimum input delay in the row bus budget, met by a delay
+  cell behind each of the top's row port buffers, or hold repair to a
+  larger margin at the partition's row inputs. Either costs one delay
+  cell for each of the 2,048 row bits.
+- Top setup. The read registers at the SRAMs' pins would take the
+  0.68 ns of wire out of the read path. Moved there, the 64 long wires to
+  the stream column ran from flops instead of the SRAMs, and the top no
+  longer routed (runs/top_routed_7.rst). More margin needs room for those
+  wires in the band and the column first.
+- Top hold. The two-port SRAMs need 0.35 ns of hold on their inputs at the
+  fast corner, and their clock pins hang one level below the registers
+  that drive them. Hung one level higher, they would gain about one clock
+  buffer's delay of hold (0.04 to 0.05 ns at the fast corner), which the
+  read path, now registered at the pins, can give up in setup.
 
 Scan
 ----

@@ -11,17 +11,21 @@ AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 ![eoc_top, routed](runs/layout.png)
 
-The design is **signed off at commit 72c7d7b**. One `make signoff` from a
-clean checkout of that commit, with an empty build folder
+The design is **signed off at commit 72c7d7b** (release 1.0). One `make
+signoff` from a clean checkout of that commit, with an empty build folder
 (runs/make_signoff_3.rst), gave SIGNOFF PASS for `eoc_partition` and
-`eoc_top`, the clock table through both levels came inside every window
-and limit at three corners and both modes, and every own check passed.
-Both levels are routed to GDS with their hand-off views, and the small
-text views in `views/` equal the ones that run built. Release 1.0 is
-commit 19817b4 (tag `release-1.0`), where `signoff run --release` gave
-SIGNOFF PASS at both levels (runs/release_1.0.rst). RTL freeze is declared at commit
-d146d79 with two later changes recorded under its rules
-(runs/rtl_freeze.rst). `signoff/pending` is empty.
+`eoc_top`, and every own check of that release passed. Releases are named by
+commit (runs/releases.rst); release 1.0 is 19817b4, where `signoff run
+--release` gave SIGNOFF PASS at both levels (runs/release_1.0.rst). RTL
+freeze is declared at commit d146d79 with two later changes recorded under
+its rules (runs/rtl_freeze.rst). `signoff/pending` is empty.
+
+Since release 1.0 the flow reads the clock table on sign-off's parasitics,
+runs a stricter antenna check on both GDS, trims the top's clock on its
+own extraction and extracts its ECO cleanly (doc/implementation.rst,
+runs/top_routed_7.rst). Release 1.0.1 is to come from one clean `make
+signoff` of that flow; until it is recorded in runs/releases.rst, release
+1.0 is the signed-off design and its figures below stand.
 
 ## Targets and results
 
@@ -57,17 +61,37 @@ and IR sum pass.
 
 ## Open items
 
-- The tightest margins: the `clk_cfg` registers arrive 6 ps inside the
-  fast corner's insertion window, and the partition pins spread 5 ps
-  inside the 0.1 ns limit at the slow corner. The clock table reads the
-  flow's nominal SPEF at every corner, while sign-off reads maximum RC at
-  the slow and minimum RC at the fast corner.
-- The top's ECO times func mode only.
-- Two mutants survive at the top; neither changes a port, and each has a
-  proof that stands for it (doc/verification.rst, Mutant check).
-- Not checked: the lock (no lock folder beside the clean clone; CI
-  compares it), DRC density, and the stricter antenna deck described in
-  `signoff help closing`.
+- On release 1.0's layout, read on the hand-off SPEF of each corner (the
+  parasitics that sign-off reads), the clock table misses: partitions 2
+  and 3 reach their pins at 0.764 and 0.745 ns at the fast corner against
+  the window's 0.77 ns, and the top's own registers start at 1.270 ns
+  against 1.28 ns (runs/top_routed_7.rst). The figures in the table below
+  read the flow's nominal SPEF. The new flow trims each pin into both
+  windows on the ECO's extraction; on the working build of top_routed_7e,
+  `u_partition3` came out 1 ps inside the slow window, which is the trim's
+  limit with pads of 0.09 ns.
+- The stricter antenna deck found 25 gate shapes over the rule in release
+  1.0's top GDS (the partition's is clean): seven inputs of buffers that
+  the ECO put at partition outputs (ratios 250 to 280), the net into a
+  two-port SRAM's `A_ADDR[2]` (230.9) and one stream-output register
+  input (201.2) (doc/signoff_checks.rst). The first seven are fixed in the
+  flow; the others are to be read again on release 1.0.1's GDS.
+- The output FIFO's read registers are not at their SRAMs' pins (review
+  finding DR6): moved there, the top no longer routed (runs/top_routed_7.rst).
+- The top's ECO times func mode only, and its extraction after a round
+  reads the clock about 0.09 ns later than the hand-off SPEF of the same
+  layout; the cause is not known.
+- Surviving mutants, each explained in doc/verification.rst (Mutant
+  check): at `eoc_partition` the control mutant
+  `rtl/partition/eoc_frame_buffer.sv:32` (`u_drain.token_lane[0]` stuck at
+  0); at `eoc_top` `rtl/lib/eoc_sram_1p.sv:12` (`A_REN` of pair 1, lane 0 of
+  `u_partition0` held high) and the control mutant
+  `rtl/top/eoc_config_slave.sv:128` (`request_write` inverted). None changes
+  a port, and each has a proof that stands for it.
+- Not checked in the runs of release 1.0: the lock and DRC density.
+- Release 1.1 (clock gating) is planned and reviewed only
+  (doc/specification.rst, Power; doc/design_review.rst, Clock gating
+  plan). No RTL or layout of it exists yet.
 
 ## Hand-off
 
@@ -92,6 +116,7 @@ power and pins for the chip that places the block.
 | doc/verification_formal.rst | SymbiYosys proofs |
 | doc/implementation.rst | Flow, floorplans, power grids, clock trees and constraints as built |
 | doc/signoff_checks.rst | The project's own checks beside `signoff` |
+| runs/releases.rst | Releases, each named by its commit |
 | runs/ | Run table and records of the runs that decided something |
 
 ## Tools
