@@ -115,6 +115,43 @@ hand-off SPEF of that same layout gave 1.723 ns, within 15 ps of the
 reading before the round. The cause is not known. The trim therefore
 works on the extraction before the first round only.
 
+top_routed_7f
+-------------
+
+The same layout as top_routed_7e, with the diode fix, through the whole
+flow in the working build (commit 2da0d68). The ECO needed three rounds
+and changed 828 cells (310 hold buffers in the first round), and its log
+holds no STA-1651 warning. Its own extraction read setup -0.593 ns after
+the first round and -0.069 ns after the second, both at
+``u_stream_output/m_axis_tdata``, and +0.099 ns (hold +0.074 ns) after the
+third. The flow's final report reads setup +0.401 ns and hold +0.058 ns
+(fast corner).
+
+``make check-clock`` on the hand-off SPEF, func mode:
+
+====================== =============== =============== ===============
+Figure                 Slow            Typical         Fast
+====================== =============== =============== ===============
+Partition pins         1.711 to 1.758  1.120 to 1.162  0.779 to 0.816
+(window)               (1.55 to 1.75)  (1.05 to 1.21)  (0.77 to 0.91)
+``clk_cfg`` registers  3.092 to 3.103                  1.301 to 1.312
+Every sink             2.841 to 3.163  1.855 to 2.092  1.300 to 1.469
+Skew                   0.322           0.237           0.168
+====================== =============== =============== ===============
+
+Everything meets its window and limit but ``u_partition3``'s pin at the
+slow corner, 1.758 ns against 1.75 ns, in both modes. The trim had put it
+at 1.749 ns on the extraction before the ECO's rounds, and the rounds'
+routing added 9 ps. On the flow's nominal SPEF the same pins read 1.631
+to 1.681 ns slow and 0.820 to 0.862 ns fast.
+
+``make check-antenna`` passed on both hand-off GDS: no gate over the rule
+under the stricter deck, where release 1.0's top GDS had 25 gate shapes
+over it. The buffers at the partition outputs have their own diodes, and
+the SRAM's ``A_ADDR[2]`` net and the stream-output register input of
+release 1.0 are routed differently now. None of these figures is a
+sign-off figure: ``signoff`` was not run on this build.
+
 Trim in top_routed_7c
 ---------------------
 

@@ -66,16 +66,18 @@ and IR sum pass.
   and 3 reach their pins at 0.764 and 0.745 ns at the fast corner against
   the window's 0.77 ns, and the top's own registers start at 1.270 ns
   against 1.28 ns (runs/top_routed_7.rst). The figures in the table below
-  read the flow's nominal SPEF. The new flow trims each pin into both
-  windows on the ECO's extraction; on the working build of top_routed_7e,
-  `u_partition3` came out 1 ps inside the slow window, which is the trim's
-  limit with pads of 0.09 ns.
+  read the flow's nominal SPEF. With the new flow (working build,
+  top_routed_7f) every figure meets its window and limit but
+  `u_partition3`'s pin at the slow corner, 1.758 ns against 1.75 ns: the
+  ECO's trim put it 1 ps inside, the limit of its 0.09 ns pads, and the
+  ECO's later routing added 9 ps.
 - The stricter antenna deck found 25 gate shapes over the rule in release
-  1.0's top GDS (the partition's is clean): seven inputs of buffers that
-  the ECO put at partition outputs (ratios 250 to 280), the net into a
-  two-port SRAM's `A_ADDR[2]` (230.9) and one stream-output register
-  input (201.2) (doc/signoff_checks.rst). The first seven are fixed in the
-  flow; the others are to be read again on release 1.0.1's GDS.
+  1.0's top GDS (the partition's is clean), seven of them at buffers that
+  the ECO put at partition outputs without a diode (doc/signoff_checks.rst).
+  On the working build of top_routed_7f both GDS pass it.
+- Release 1.0.1 is not cut yet. One clean `make signoff` of commit
+  2da0d68, beside the locked files, was still running when these notes
+  were written; its record is to follow.
 - The output FIFO's read registers are not at their SRAMs' pins (review
   finding DR6): moved there, the top no longer routed (runs/top_routed_7.rst).
 - The top's ECO times func mode only, and its extraction after a round
