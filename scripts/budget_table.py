@@ -80,6 +80,8 @@ def read_clock_table(path):
     sections = {}
     current = None
     for line in lines[2:]:
+        if line.startswith("func mode, the flow's nominal SPEF against"):
+            break
         if not line.strip() or re.match(r"sinks\s+count\s", line):
             continue
         if match := re.fullmatch(r"(\w+) mode, (\w+) corner", line):
