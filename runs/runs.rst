@@ -35,6 +35,11 @@ top_routed_5, ECO round 2    eoc_top       ECO       +0.050   n/a      +0.070   
 top_routed_6, flow           eoc_top       routed    +0.295   0        +0.049    0         0     412,954
 make_signoff_3 (72c7d7b)     eoc_partition sign-off  +0.075   0        +0.033    0         0     363,834
 make_signoff_3 (72c7d7b)     eoc_top       sign-off  +0.226   0        +0.036    0         0     416,748
+top_routed_7b, 100 iter.     eoc_top       grt       -1.828   -1.828   +0.045    0         n/a   404,551
+top_routed_7c                eoc_top       grt       -0.003   -0.007   +0.043    0         n/a   404,442
+top_routed_7f, flow          eoc_top       routed    +0.401   0        +0.058    0         0     413,511
+make_signoff_4 (2da0d68)     eoc_partition sign-off  +0.075   0        +0.033    0         0     n/a
+make_signoff_4 (2da0d68)     eoc_top       sign-off  +0.346   0        +0.043    0         0     n/a
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -44,7 +49,7 @@ partition_signoff_1.rst, partition_signoff_2.rst,
 partition_signoff_3.rst, top_routed_1.rst, top_routed_2.rst,
 make_signoff_1.rst, rtl_freeze.rst, top_routed_3.rst, make_signoff_2.rst,
 top_routed_4.rst (top_routed_4 to top_routed_6), make_signoff_3.rst,
-release_1.0.rst. The ECO rows of
+release_1.0.rst, top_routed_7.rst (top_routed_7a to 7f), make_signoff_4.rst. The ECO rows of
 top_routed_4 and top_routed_5 are the ECO's own scaled extraction after
 the round named.
 runs/signoff.csv holds the figures of both sign-off runs of make_signoff_3,

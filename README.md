@@ -75,9 +75,13 @@ and IR sum pass.
   1.0's top GDS (the partition's is clean), seven of them at buffers that
   the ECO put at partition outputs without a diode (doc/signoff_checks.rst).
   On the working build of top_routed_7f both GDS pass it.
-- Release 1.0.1 is not cut yet. One clean `make signoff` of commit
-  2da0d68, beside the locked files, was still running when these notes
-  were written; its record is to follow.
+- Release 1.0.1 is not cut. The clean `make signoff` of 2da0d68, beside
+  the locked files (runs/make_signoff_4.rst), passed every sign-off check
+  of timing, DRC, LVS, IR and mutants at both levels (top setup +0.346 ns,
+  hold +0.043 ns), with `lock` compared. It failed `rebuilt`, because
+  views/ still holds release 1.0's views and a parser fault (fixed since)
+  left the budget tables unwritten, and check-clock by the 8 ps at
+  `u_partition3`.
 - The output FIFO's read registers are not at their SRAMs' pins (review
   finding DR6): moved there, the top no longer routed (runs/top_routed_7.rst).
 - The top's ECO times func mode only, and its extraction after a round
