@@ -3,7 +3,9 @@ Clean make signoff on 2da0d68
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran once from a fresh clone of
 commit 2da0d68 in /work/clean5, beside the locked files, with an empty
-build folder, at 8 flow threads and ``signoff -j 12``, from 16:32 (UTC). It
+build folder, at 8 flow threads and ``signoff -j 12``, from 16:32 to 19:17
+(UTC), exit 2 (``make signoff: failed: check-clock handoff-tables
+eoc_partition eoc_top``). It
 carries the flow of top_routed_7f: the clock table on the hand-off SPEF,
 the top's new trunk and clock trim, the ECO's clean extraction and
 diodes, and the stricter antenna check. It is not a release: it was meant
@@ -31,7 +33,12 @@ eoc_top sign-off        SIGNOFF FAIL (29 passed, ``lock`` among them; failed:
                         SDC changed with its layout and views/ still holds
                         release 1.0's, and ``levels``, from the partition)
 check-scan              PASS, every chain of both levels flushes
-own checks              OWNCHECKS
+own checks              PASS, all eight: flat timing (worst boundary hold
+                        +0.025 ns, row bus, fast corner), four-state, hold
+                        buffers (1.32% / 2.09%), channels, TopMetal2
+                        spacing, clock slew (197.4 ps worst), IR sum
+                        (0.195%) and the stricter antenna check (no gate
+                        over the rule at either level)
 ======================= ====================================================
 
 Every other check passed at both levels, DRC, LVS, timing, IR and the
