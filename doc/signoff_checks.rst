@@ -315,7 +315,8 @@ gate shapes over the rule: seven ``partition_output_buffer`` inputs of the
 ECO at ratios of 250 to 280 on Metal4, whose diodes the ECO had moved off
 their net (Implementation, Top ECO), one net into a two-port SRAM's
 ``A_ADDR[2]`` at 230.9 on Metal3, and one register input of the stream
-output at 201.2 on Metal5.
+output at 201.2 on Metal5. On the GDS of make_signoff_4 both levels pass
+with no gate over the rule.
 
 Worst paths
 -----------
