@@ -523,7 +523,7 @@ corners and prints one line a corner against the hand-off reading, which
 is not judged. Until make_signoff_3 the table read the nominal SPEF at
 every corner. On that layout the hand-off SPEF put partitions 2 and 3 at
 0.764 and 0.745 ns at the fast corner, under the window's 0.77 ns, where
-the nominal SPEF gave 0.809 and 0.788 ns.
+the nominal SPEF gave every pin 0.788 ns or more (make_signoff_3).
 ``scripts/clock_sinks.tcl`` gives the top's own sinks by region of the
 floorplan with the earliest and latest of them and their leaf buffers, for
 any stage from the tree on.

@@ -501,7 +501,9 @@ By flop-cycles, the partition saves (23.3 + 18.2) x 0.59 = 24.5 mW and the
 top (18.1 + 20.3) x 0.45 = 17.3 mW before the tree above the gates and the
 gates themselves, which we put at a fifth to two fifths. That is 15 to
 20 mW per partition copy and 10 to 14 mW at the top's own logic, or 69 to
-92 mW through both levels against the 58.4 mW that the targets ask. It is
+92 mW through both levels, against the 58.4 mW that release 1.1's targets
+ask (33.6 mW for the partition and 175.2 mW for the top with its copies,
+25% below release 1.0). It is
 an estimate only, to be replaced by sign-off's power of the gated layout.
 The review of this plan and its fixes are in the design review (Clock
 gating plan).

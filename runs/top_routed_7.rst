@@ -43,6 +43,18 @@ its own per-corner extraction, trying the tap at two sizes with no pad,
 one pad of three sizes or two pads behind it, and pads the register root
 if the own registers miss the fast window.
 
+Stricter antenna deck on release 1.0's GDS
+------------------------------------------
+
+The deck of ``scripts/antenna_strict.py`` (its three edits applied by hand
+with sed, 4 threads) ran on the hand-off GDS of the working build, which
+equals make_signoff_3's. The partition had no gate over the rule (3
+minutes). The top had 100 items on 25 gate shapes (9 minutes): the inputs
+of seven ``partition_output_buffer`` cells of the ECO at cumulative ratios
+249.9 to 280.1, first over on Metal4, a gate inside
+``u_output_fifo/u_sram_word1`` on its ``A_ADDR[2]`` net at 230.9 on Metal3,
+and an input of ``u_stream_output/m_axis_tdata[46]`` at 201.2 on Metal5.
+
 Read registers at the SRAM pins
 -------------------------------
 

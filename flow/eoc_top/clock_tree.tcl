@@ -493,12 +493,16 @@ proc split_clock_fanout {} {
 # CLOCK PIN WINDOW
 # The partitions' constraints carry the window of their clock pin's arrival
 # at each corner. Returns the slow corner's.
-proc slow_pin_window {} {
+proc pin_windows {} {
     set path $::env(PROJECT_ROOT)/constraints/eoc_partition.func.sdc
     if {![regexp -line {^set clk_core_pin_window \{(.*)\}$} [exec cat $path] -> windows]} {
         error "no clk_core_pin_window in $path"
     }
-    return [dict get $windows slow]
+    return $windows
+}
+
+proc slow_pin_window {} {
+    return [dict get [pin_windows] slow]
 }
 
 # CLK_CFG ARRIVAL

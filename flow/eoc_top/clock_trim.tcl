@@ -23,14 +23,6 @@
 set ::trim_pad_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set ::trim_changed_nets {}
 
-proc sdc_pin_window {} {
-    set path $::env(PROJECT_ROOT)/constraints/eoc_partition.func.sdc
-    if {![regexp -line {^set clk_core_pin_window \{(.*)\}$} [exec cat $path] -> windows]} {
-        error "no clk_core_pin_window in $path"
-    }
-    return $windows
-}
-
 # The insertion windows of every sink, as make check-clock judges them.
 set ::trim_sink_window {slow {2.65 3.25} fast {1.28 1.64}}
 
@@ -75,7 +67,7 @@ proc own_register_span {} {
 # smaller than sg13g2_buf_4 drives a partition's pin, and nothing smaller
 # than sg13g2_buf_8 drives it without a pad, to keep the pin's slew.
 proc trim_partition_pins {} {
-    set windows [sdc_pin_window]
+    set windows [pin_windows]
     set block [ord::get_db_block]
     set pad_choices [concat [list {}] [lmap master $::trim_pad_masters { list $master }] \
         [list {sg13g2_buf_16 sg13g2_buf_16}]]
@@ -167,7 +159,7 @@ proc trim_destroy_wires {} {
 # Both corners of every partition pin and of the own registers, as the
 # clock table will read them.
 proc report_trimmed_clock {} {
-    set windows [sdc_pin_window]
+    set windows [pin_windows]
     foreach inst [sorted_insts eoc_partition] {
         lassign [corner_arrivals "[$inst getName]/clk_core"] slow fast
         puts [format "Clock at %s/clk_core: %.3f ns slow, %.3f ns fast, margin %.3f ns" [$inst getName] \

@@ -18,7 +18,9 @@ signoff` from a clean checkout of that commit, with an empty build folder
 commit (runs/releases.rst); release 1.0 is 19817b4, where `signoff run
 --release` gave SIGNOFF PASS at both levels (runs/release_1.0.rst). RTL
 freeze is declared at commit d146d79 with two later changes recorded under
-its rules (runs/rtl_freeze.rst). `signoff/pending` is empty.
+its rules (runs/rtl_freeze.rst). `signoff/pending` lists the two misses
+of the current flow: the top's `rebuilt` (views/ still hold release 1.0's
+views) and the clock table's `u_partition3` pin.
 
 Since release 1.0 the flow reads the clock table on sign-off's parasitics,
 runs a stricter antenna check on both GDS, trims the top's clock on its
