@@ -2,13 +2,14 @@
 create_clock -name clk_core -period 7.2 [get_ports clk_core]
 
 # The top's trunk reaches the clk_core pin of every copy within a window of
-# its own at each corner (Specification, Clocking). The window's middle is
+# its own at each corner (Specification, Clocking), centred on the trunk as
+# it reads on that corner's sign-off parasitics. The window's middle is
 # carried as source latency, so that one set of constraints serves all four
 # copies. The corner is sign-off's, else the own checks', else the only one
 # loaded. A session with several corners loaded takes the slow figure, which
 # moves no slack because both ends of every path and the ports' reference
 # pins carry it alike.
-set clk_core_pin_window {slow {1.55 1.75} typ {1.05 1.21} fast {0.77 0.91}}
+set clk_core_pin_window {slow {1.55 1.75} typ {1.05 1.21} fast {0.68 0.82}}
 if {[info exists ::env(SIGNOFF_CORNER)]} {
     set window_corner [lindex [split $::env(SIGNOFF_CORNER) _] 0]
 } elseif {[info exists ::env(CHECK_CORNER)]} {

@@ -376,29 +376,36 @@ The plan of the specification, Clocking, is met as follows.
   ns at the slow corner and 0.05 ns at the fast one on sign-off's
   parasitics, the worst slow-to-fast ratio of the trunk (make_signoff_3).
 - The pins must lie in both corners' windows on sign-off's parasitics,
-  1.55 to 1.75 ns slow and 0.77 to 0.91 ns fast. There the trunk's fast
-  arrivals are only 0.455 of its slow ones, so a pin has a band of about
-  60 ps at the slow corner: late enough for the fast window, early enough
-  for the slow one. A pad is 0.09 ns, wider than the band, and the
-  placement estimate cannot aim into it. The tree stage therefore brings
-  the pins, by ``sg13g2_buf_2`` pads ahead of the trunk's root, to the
-  middle of the slow window less 0.14 ns at the placement estimate, about
-  0.1 ns below the band once routed, and the top's ECO trims each pin into
-  its band on the extracted wires (Top ECO).
+  1.55 to 1.75 ns slow and 0.68 to 0.82 ns fast, where the trunk's fast
+  arrivals are 0.455 of its slow ones. The tree stage brings the pins, by
+  ``sg13g2_buf_2`` pads ahead of the trunk's root, to the middle of the
+  slow window less 0.14 ns at the placement estimate, which routed comes
+  to 1.62 to 1.66 ns (top_routed_8e), and the top's ECO trims each pin on
+  the extracted wires where that widens its margin (Top ECO). Against the
+  earlier fast window of 0.77 to 0.91 ns, a pin had a band of about 60 ps
+  at the slow corner, and no trim could hold all four pins in it
+  (Specification, Clocking; runs/top_routed_8.rst).
 - Routed, the east arm, which runs along the band beside the record
   streams, comes out later than the west arm, and the placement estimate
   does not show it: 0.08 to 0.10 ns at the slow corner in make_signoff_2
-  and top_routed_5. The west taps had an ``sg13g2_buf_16`` pad ahead of
-  them for it until make_signoff_3. On sign-off's parasitics that pad
-  cost 0.038 ns at the slow corner and only 0.003 ns at the fast one,
-  which narrowed the band, so the trim now pads whichever pins need it,
-  behind their taps.
-- The trunk keeps the default spacing. At double spacing (top_routed_4)
-  its arrivals fell 0.15 ns at the slow corner and shrank at the fast
-  corner to 0.44 of the slow corner's, with the pins at 1.401 to 1.425 ns
-  (slow) and 0.612 to 0.629 ns (fast). The partitions' windows, 1.55 to
-  1.75 ns and 0.77 to 0.91 ns, need a ratio of at least 0.44 and about
-  0.5, so no number of pads puts the pins inside both.
+  and top_routed_5. In top_routed_7f the east arm's net to its two taps
+  carried 0.229 pF against the west's 0.138 pF over the same 1.1 mm. That
+  net therefore carries double spacing on Metal4 and Metal5, and the rest
+  of the trunk keeps the default. The four pins then came unpadded within
+  0.031 ns of each other at the slow corner, against 0.085 ns before
+  (top_routed_8e). With both arms' tap feeds spaced, every pin came about
+  0.06 ns earlier and the east pins stayed 0.05 ns behind the west ones
+  (top_routed_8b). The west taps had an ``sg13g2_buf_16`` pad ahead of
+  them until make_signoff_3. On sign-off's parasitics that pad cost
+  0.038 ns at the slow corner and only 0.003 ns at the fast one, which
+  narrowed the band, so the trim now pads whichever pins need it, behind
+  their taps.
+- The rest of the trunk keeps the default spacing. At double spacing on
+  every trunk net (top_routed_4) its arrivals fell 0.15 ns at the slow
+  corner and shrank at the fast corner to 0.44 of the slow corner's, with
+  the pins at 1.401 to 1.425 ns (slow) and 0.612 to 0.629 ns (fast),
+  under both windows, and the wire that pads would have to replace has the
+  higher fast-to-slow ratio.
 - The own registers hang on a second tree from the trunk's root, so that
   the feed from the port is common to both levels. An H of equal arms
   along the band (arms of 1,116, 558, 279 and 140 um) gives 16 taps, one
@@ -426,8 +433,9 @@ The plan of the specification, Clocking, is met as follows.
   tree 0.9 ns late, Metal4's within 0.2 ns.
 - After the trunk is aimed, the register root gets one ``sg13g2_buf_16``
   pad. In top_routed_5 the own registers started at 1.312 ns at the fast
-  corner, against the window's 1.28 ns, and the pad keeps that delay. The
-  ECO's trim adds more pads there if the fast window needs them.
+  corner, against the fast window's 1.28 ns of that time, and the pad
+  keeps that delay. The ECO's trim adds more pads there if that widens
+  the registers' margin to their windows.
 - The ``clk_cfg`` gate hangs on the clock port itself, and
   ``sg13g2_buf_2`` pads below it delay the ``clk_cfg`` registers. They are
   aimed 0.18 ns after the ``clk_core`` registers' mean at the placement
@@ -436,7 +444,7 @@ The plan of the specification, Clocking, is met as follows.
   delay shrinks more towards the fast corner than those wires do. Aimed
   0.13 ns after, the ``clk_cfg`` registers came out 0.11 ns before the
   mean at the slow corner and 0.22 ns before it at the fast corner, where
-  1.245 ns fell under the window's 1.28 ns (make_signoff_2). Aimed 0.25 ns
+  1.245 ns fell under the window's 1.28 ns of that time (make_signoff_2). Aimed 0.25 ns
   after, with the register tree at double spacing, the ECO read them at
   3.059 ns against the registers' 2.741 ns at the slow corner
   (top_routed_4). The offset of 0.18 ns
@@ -522,7 +530,7 @@ It also reads func mode on the flow's nominal SPEF at the slow and fast
 corners and prints one line a corner against the hand-off reading, which
 is not judged. Until make_signoff_3 the table read the nominal SPEF at
 every corner. On that layout the hand-off SPEF put partitions 2 and 3 at
-0.764 and 0.745 ns at the fast corner, under the window's 0.77 ns, where
+0.764 and 0.745 ns at the fast corner, under the window's 0.77 ns of that time, where
 the nominal SPEF gave every pin 0.788 ns or more (make_signoff_3).
 ``scripts/clock_sinks.tcl`` gives the top's own sinks by region of the
 floorplan with the earliest and latest of them and their leaf buffers, for
@@ -544,8 +552,8 @@ of the trunk and the register tree lies on Metal5. Free to take Metal3 as
 well, the trunk's east arm ran 1 mm on Metal5 and the west arm half on
 Metal3, and the pins came out 0.1 ns apart (top_routed_3). The register
 tree's nets above the levels under its taps carry double spacing on
-Metal4 and Metal5 where they span 50 um or more. The trunk keeps the
-default spacing (see Clock trees).
+Metal4 and Metal5 where they span 50 um or more. Of the trunk, only the
+east arm's net to its taps does (see Clock trees).
 
 The top's global routing has two hooks of its own:
 
@@ -661,23 +669,38 @@ with these differences.
   nominal, and each copy is read for its own corner
   (``read_spef -corner``), as in sign-off and the hand-off SPEF. One
   nominal extraction for both corners left the flow at +0.034 ns of hold
-  where sign-off read -0.005 ns (make_signoff_2).
+  where sign-off read -0.005 ns (make_signoff_2). ``adjust_rc`` scales
+  by the ratio to the factor set last, and that factor outlives a new
+  extraction in the same session, so the factor is set back to 1.0 after
+  each pair of copies. Before that, every extraction after the first came
+  out at 1.27 times the nominal capacitance for the slow corner and at the
+  nominal for the fast one. All repair of top_routed_7f and make_signoff_4
+  ran on those, the partition pins read 0.08 ns later than on the
+  hand-off SPEF, and the stage took three rounds (top_routed_8).
 - Hold is repaired to 0.08 ns, not to the flow's 0.03 ns. On the layouts
   of make_signoff_2, flat timing through both levels with the hand-off
   SPEF read the row bus 0.047 ns worse than sign-off read it on the
   partition's fast view.
 - The clock is trimmed on the extracted wires before any repair
   (``flow/eoc_top/clock_trim.tcl``). For each partition pin the trim
-  times both corners with the tap at its own size or at ``sg13g2_buf_8``,
-  and with no pad, one pad of ``sg13g2_buf_16``, ``_8`` or ``_4``, or two
-  of ``sg13g2_buf_16`` behind the tap, with the tap then down to
-  ``sg13g2_buf_4``. It keeps the choice with the largest worse margin to
-  the pin's two windows. The own registers get ``sg13g2_buf_16`` pads
+  times both corners with the tap at its own size or smaller, and with no
+  pad, one pad of ``sg13g2_buf_16``, ``_8`` or ``_4``, or two of
+  ``sg13g2_buf_16`` behind the tap. The last pad stands beside the tap or
+  30 to 300 um from it towards the middle of the core. A pad alone adds
+  about 0.09 ns at the slow corner and 0.04 ns at the fast one, a ratio
+  below the trunk's 0.455, while its wire out and back adds about
+  0.26 ps/um and 0.21 ps/um, near the windows' ratio of 0.5. With pads
+  only, pins stayed 1 to 8 ps inside a window (top_routed_7f,
+  top_routed_8b). The trim keeps the choice with the largest worse margin
+  to the pin's two windows. The own registers get ``sg13g2_buf_16`` pads
   behind the register root's pad, one at a time while each widens their
-  margin to the sinks' insertion windows. Only short nets change, between
-  a buffer and the pad beside it, so every other net keeps its extracted
-  parasitics, and the pins' arrivals are reported at both corners before
-  the repair and after each round.
+  margin to the sinks' insertion windows. The new nets are estimated
+  from placement one by one, so the trim reads their wire. Unestimated,
+  the routed pads came 5 to 11 ps later than the trim had read them
+  (top_routed_8a). Only the nets between a tap, its pads and the pin
+  change, so every other net keeps its extracted parasitics, and the
+  pins' arrivals are reported at both corners before the repair and after
+  each round.
 - ``repair_design`` leaves the nets that a partition pin drives alone, and
   the partition's drivers are sized for its 10 fF port load. Where the
   slew at such a pin is over 0.8 ns, its loads move behind a
@@ -828,7 +851,9 @@ Every sink (window)                    2.686 to 3.042  1.810 to 2.071  1.286 to 
 Skew over all sinks (0.7)              0.356           0.261           0.215
 ====================================== =============== =============== ===============
 
-Every figure is inside its limit.
+Every figure is inside its limit. The fast windows are those of that
+time, before they were centred on sign-off's parasitics (Specification,
+Clocking).
 
 ========================== =========== ===========
 Stage                      Partition   Top

@@ -31,10 +31,10 @@ measured in run make_signoff_3 (flow's nominal SPEF):
 ================================== ============== ============== ==============
 Figure (ns from the clk_core pin)  Slow           Typical        Fast
 ================================== ============== ============== ==============
-Insertion window, every sink       2.65 to 3.25   1.77 to 2.22   1.28 to 1.64
+Insertion window, every sink       2.65 to 3.25   1.77 to 2.22   1.19 to 1.55
 Every sink, measured               2.686 to 3.042 1.810 to 2.071 1.286 to 1.501
 Skew over all sinks                0.356          0.261          0.215
-Partition clock pin window         1.55 to 1.75   1.05 to 1.21   0.77 to 0.91
+Partition clock pin window         1.55 to 1.75   1.05 to 1.21   0.68 to 0.82
 Partition clock pins, measured     1.567 to 1.661 1.075 to 1.141 0.788 to 0.838
 Top's own ``clk_core`` registers   2.807 to 2.982 1.855 to 1.995 1.317 to 1.432
 ``clk_cfg`` registers              2.991 to 3.003 1.889 to 1.899 1.286 to 1.297

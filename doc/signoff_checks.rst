@@ -214,7 +214,7 @@ Corner Pin window (partition SDC) Insertion window (make)
 ====== ========================== ==========================
 slow   1.55 to 1.75 ns            2.65 to 3.25 ns
 typ    1.05 to 1.21 ns            1.77 to 2.22 ns
-fast   0.77 to 0.91 ns            1.28 to 1.64 ns
+fast   0.68 to 0.82 ns            1.19 to 1.55 ns
 ====== ========================== ==========================
 
 Every corner and mode is checked against these limits:
@@ -270,11 +270,11 @@ in both modes:
 
 ``make check-clock-fault`` runs the script on the kept tables of
 ``tests/cases/clock_window``, where ``u_partition2`` reaches its pin at
-0.760 ns in func mode at the fast corner, below the 0.77 ns edge of its
+0.660 ns in func mode at the fast corner, below the 0.68 ns edge of its
 window. ``make_case.py`` in the case folder cut those tables from the tables
 above, six registers per clock nearest the median, so that the moved pin is
 the only miss. The check prints exactly one line, ``FAIL: fast func
-u_partition2/clk_core pin: 0.760 ns below the window 0.77 to 0.91 ns``. The
+u_partition2/clk_core pin: 0.660 ns below the window 0.68 to 0.82 ns``. The
 same target then passes the top's shift SDC, which has no window line, in
 place of the partition's and expects ``0 clk_core_pin_window lines``. Note
 that ``make own-check-faults`` does not include ``check-clock-fault``, so it

@@ -519,9 +519,9 @@ corner.
 =============================================== ============= ============= =============
 Segment                                         Slow          Typical       Fast
 =============================================== ============= ============= =============
-Root to each partition's ``clk_core`` pin       1.55 to 1.75  1.05 to 1.21  0.77 to 0.91
+Root to each partition's ``clk_core`` pin       1.55 to 1.75  1.05 to 1.21  0.68 to 0.82
 Partition pin to its flops                      1.10 to 1.40  0.72 to 0.94  0.51 to 0.68
-Root to every flop and SRAM clock pin           2.65 to 3.25  1.77 to 2.22  1.28 to 1.64
+Root to every flop and SRAM clock pin           2.65 to 3.25  1.77 to 2.22  1.19 to 1.55
 =============================================== ============= ============= =============
 
 All figures are in ns. The four partition pins arrive within 0.1 ns of each
@@ -534,21 +534,26 @@ the ``clk_core`` port at the west end of the band through four
 ``sg13g2_buf_16`` repeaters, at most 600 um apart, to a root in the middle
 of the band, and from there through two arms of 1.1 mm and four taps of
 0.55 mm to the pins, nine buffers and about 4.4 mm of wire on every path.
-Routed, it gave 1.63 to 1.66 ns at the slow corner, 1.12 to 1.15 ns at the
-typical and 0.83 to 0.85 ns at the fast one (top_routed_2). The windows are
-centred on those figures and are 6% wide on either side. We derive the
-budget from the trunk rather than build the trunk to a round 2.0 ns, because
-the extra 0.35 ns would be buffers in every clock path, adding insertion
-and on-chip variation, while no slack depends on the pin's absolute
-arrival: port budgets count from the mean register arrival on both sides.
+Routed, it gave 1.63 to 1.66 ns at the slow corner and 1.12 to 1.15 ns at
+the typical (top_routed_2). The slow and typical windows are centred on
+those figures and are 6% wide on either side. The fast window is centred
+on the trunk as sign-off reads it, with minimum RC, where its arrivals are
+0.455 of the slow ones (make_signoff_3, top_routed_7): 0.455 times the slow
+window's middle of 1.65 ns is 0.75 ns, and the window keeps the 0.14 ns
+width that it had. We derive the budget from the trunk rather than build
+the trunk to a round 2.0 ns, because the extra 0.35 ns would be buffers in
+every clock path, adding insertion and on-chip variation, while no slack
+depends on the pin's absolute arrival: port budgets count from the mean
+register arrival on both sides.
 
 - The partition constraints carry each corner's window, and its middle as
   source latency, so that one set of constraints serves all four copies at
   every corner.
-- The tree stage aims the trunk about 0.1 ns under the pins' band, by
-  buffers ahead of the trunk's root at the placement estimate, and the
-  top's ECO steps each pin into the band with buffers behind its tap,
-  measured at both corners on the extracted wires.
+- The tree stage aims the trunk about 0.1 ns under the slow window's
+  middle, by buffers ahead of the trunk's root at the placement estimate,
+  and the top's ECO trims each pin with buffers behind its tap where that
+  widens its margin to both windows, measured at both corners on the
+  extracted wires.
 - The partition pads its own tree to 1.4 ns at the slow corner behind its
   pin as its constraints drive it (``sg13g2_buf_4``). Driven by the
   trunk, which is how it sits in the top, its flops lie 1.12 to 1.37 ns
@@ -569,20 +574,23 @@ arrival: port budgets count from the mean register arrival on both sides.
   the capture flop's setup leaves about 1.2 ns, to which an early SRAM
   clock adds.
 
-Measured on the layouts of release 1.0 (runs/make_signoff_3.rst) with the
-flow's nominal SPEF, every figure met its window and limit: pins 1.567 to
-1.661 ns slow and 0.788 to 0.838 ns fast, every sink 2.686 to 3.042 ns slow
-and 1.286 to 1.501 ns fast, skew at most 0.356 ns, and the top's own sinks
-of one clock within 0.196 ns. Read on the hand-off SPEF of each corner,
-the parasitics that sign-off reads (maximum RC slow, minimum RC fast),
-the same layouts miss the fast windows: partitions 2 and 3 at 0.764 and
-0.745 ns against 0.77 ns, and the top's own registers from 1.270 ns
-against 1.28 ns (runs/top_routed_7.rst). On those parasitics the trunk's
-fast arrivals are 0.455 of its slow ones, where the windows were set
-around 0.5, so each pin has a band of about 60 ps at the slow corner that
-meets both windows. The clock table is now read on the hand-off SPEF,
-and the top's ECO trims each pin into its band on its own extraction
-(Implementation, Top ECO).
+Until release 1.0.1 the fast window was 0.77 to 0.91 ns (1.28 to 1.64 ns
+in the third row), centred on the trunk as read on the flow's nominal
+SPEF, where its fast arrivals are 0.50 of the slow ones. Read on the
+hand-off SPEF of each corner, the parasitics that sign-off reads, release
+1.0's layout missed it: partitions 2 and 3 at 0.764 and 0.745 ns, and the
+top's own registers from 1.270 ns against 1.28 ns (runs/top_routed_7.rst).
+On those parasitics a pin met both windows only between about 1.69 and
+1.75 ns at the slow corner, so no pin could keep more than 18 ps to either
+window, while the top's ECO, which routes every signal wire again, moved
+pins with unchanged taps and pads by up to 18 ps (runs/top_routed_8.rst).
+With the fast window centred on the parasitics that judge it, a pin meets
+both windows anywhere in the slow window. The fast source latency of the
+partition's constraints moved with the window's middle. That changes no
+slack and no budget, since both ends of every path and the ports'
+reference pins carry it alike, and the flow's sessions with both corners
+loaded take the slow figure, so the partition's layout and timing views
+are unchanged by it.
 
 - ``clk_cfg`` comes from a clock gate with test enable on ``clk_core``,
   opened every second cycle by a toggle register and held open in scan mode,

@@ -381,7 +381,7 @@ check-scan-fault: final-eoc_partition
 # SPEF is read too, in func mode at the slow and fast corners, for one line a
 # corner that compares the two readings; only the first is judged.
 CLOCK_BUILD = $(FLOW_BUILD)/clock
-CLOCK_WINDOWS = --insertion-window slow=2.65:3.25 --insertion-window typ=1.77:2.22 --insertion-window fast=1.28:1.64
+CLOCK_WINDOWS = --insertion-window slow=2.65:3.25 --insertion-window typ=1.77:2.22 --insertion-window fast=1.19:1.55
 
 # $(1) level, $(2) mode, $(3) corner, $(4) SPEF, $(5) table
 define clock_arrivals
@@ -417,7 +417,7 @@ check-clock: $(HANDOFF)/eoc_partition/eoc_partition.gds $(HANDOFF)/eoc_top/eoc_t
 	  --partition-nominal $(CLOCK_BUILD)/eoc_partition.nominal.tsv --top-nominal $(CLOCK_BUILD)/eoc_top.nominal.tsv \
 	  --out $(CLOCK_BUILD)/clock_table.txt
 
-# u_partition2 reaches its pin at 0.760 ns in the kept tables (func, fast),
+# u_partition2 reaches its pin at 0.660 ns in the kept tables (func, fast),
 # below its window. A partition SDC without the window must fail as well.
 CLOCK_CASE = tests/cases/clock_window
 CLOCK_CASE_ARGS = --partition-func $(CLOCK_CASE)/eoc_partition.func.tsv --partition-shift $(CLOCK_CASE)/eoc_partition.shift.tsv \
@@ -430,7 +430,7 @@ check-clock-fault:
 	    --out $(CLOCK_BUILD)/fault/clock_table.txt > $(CLOCK_BUILD)/fault/window.log 2>&1; then \
 	  echo "clock_table passed a partition pin outside its window"; exit 1; \
 	fi
-	grep '^FAIL: fast func u_partition2/clk_core pin: 0.760 ns below the window' $(CLOCK_BUILD)/fault/window.log
+	grep '^FAIL: fast func u_partition2/clk_core pin: 0.660 ns below the window' $(CLOCK_BUILD)/fault/window.log
 	if scripts/clock_table.py $(CLOCK_CASE_ARGS) --partition-shift-sdc constraints/eoc_top.shift.sdc \
 	    --out $(CLOCK_BUILD)/fault/no_window.txt > $(CLOCK_BUILD)/fault/no_window.log 2>&1; then \
 	  echo "clock_table passed a partition SDC without a pin window"; exit 1; \

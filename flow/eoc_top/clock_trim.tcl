@@ -2,29 +2,41 @@
 # Sourced by the ECO once its per-corner extraction is read, with
 # clock_tree.tcl and signoff's clock_arrival procedures loaded.
 #
-# The acceptance table reads the clock on sign-off's parasitics: every
-# capacitance 12% up at the slow corner and 12% down at the fast one. There
-# the trunk's arrivals at the fast corner are 0.455 of those at the slow
-# corner, where the flow's nominal SPEF gives 0.50, and the partitions'
-# pin windows (1.55 to 1.75 ns slow, 0.77 to 0.91 ns fast) leave a pin a band
-# of about 60 ps at the slow corner: early enough for the slow window's top
-# and late enough for the fast window's bottom. The placement estimate of
-# the tree stage cannot aim into that band (make_signoff_3 read 0.745 to
-# 0.794 ns at the fast corner on these parasitics). The trim measures
-# each pin at both corners on this extraction and tries, behind each
-# partition's tap, no pad or one plain buffer of each size, keeping the
-# choice whose worse margin to the two windows is largest. The own
-# registers get pads behind the register root the same way, against the
-# sinks' insertion windows. Only short nets change, between a buffer and
-# the pad beside it: their wires are destroyed, so that they are estimated
-# from placement until the ECO routes them, and every other net keeps its
-# extracted parasitics.
+# The acceptance table reads the clock on sign-off's parasitics, every
+# capacitance 12% up at the slow corner and 12% down at the fast one, which
+# the placement estimate of the tree stage cannot aim on. The trim measures
+# each partition pin at both corners on this extraction and tries pads
+# behind its tap, keeping the choice whose worse margin to the pin's two
+# windows is largest. The own registers get pads behind the register root
+# the same way, against the sinks' insertion windows.
+#
+# A pad adds about 0.09 ns at the slow corner and 0.04 ns at the fast one.
+# The last pad can stand up to 90 um from its tap, in steps of 30 um, for a
+# few ps more. The new nets are estimated from placement one by one, so the
+# trim sees their wire. Left unestimated, the routed pads came 5 to 11 ps
+# later than the trim had read them (top_routed_8a).
+#
+# Only the nets between a tap, its pads and the pin change. Their wires
+# are destroyed, so that they are estimated until the ECO routes them, and
+# every other net keeps its extracted parasitics.
+
+# The new nets are estimated as clock wires on Metal5, where the pads'
+# wires run along the band, with each corner's capacitance scaled as in the
+# extraction. With the platform's clock wire figures, four times Metal5's
+# resistance, a pad 210 um out read 0.043 ns later at the slow corner than
+# it routed. With Metal5's, pads up to 90 um out read within 5 ps of their
+# routes, and one 210 um out still 24 ps late (top_routed_8c), so no pad
+# stands further out than 90 um.
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    set_wire_rc -clock -corner $corner -resistance 6.84051E-04 -capacitance [expr {8.57431E-05 * $factor}]
+}
 
 set ::trim_pad_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set ::trim_detours {0 30 60 90}
 set ::trim_changed_nets {}
 
 # The insertion windows of every sink, as make check-clock judges them.
-set ::trim_sink_window {slow {2.65 3.25} fast {1.28 1.64}}
+set ::trim_sink_window {slow {2.65 3.25} fast {1.19 1.55}}
 
 proc corner_arrivals {pin_name} {
     sta::worst_slack_cmd max
@@ -40,11 +52,23 @@ proc window_margin {slow fast windows} {
         [expr {$fast - $fast_low}] [expr {$fast_high - $fast}]]
 }
 
-# A buffer between a driver and everything it drives, beside the driver.
-proc pad_behind {driver name master} {
+# A buffer between a driver and everything it drives, beside the driver or
+# the given distance from it towards the middle of the core.
+proc pad_behind {driver name master {detour 0}} {
+    set block [ord::get_db_block]
     set output [[$driver findITerm X] getNet]
     lassign [[$driver findITerm X] getAvgXY] found x y
-    return [insert_clock_pad $output [loads_of $output] $name $x $y $master]
+    set core [$block getCoreArea]
+    set step [expr {round($detour * [$block getDbUnitsPerMicron])}]
+    if {$x > ([$core xMin] + [$core xMax]) / 2} { set step [expr {-$step}] }
+    set pin [insert_clock_pad $output [loads_of $output] $name [expr {$x + $step}] $y $master]
+    estimate_net $output
+    estimate_net [[[$pin getInst] findITerm X] getNet]
+    return $pin
+}
+
+proc estimate_net {net} {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
 
 # Earliest fast and latest slow arrival of the top's own clk_core registers.
@@ -61,9 +85,9 @@ proc own_register_span {} {
 }
 
 # PARTITION PINS
-# Each candidate is a master for the tap and one or two pads behind it, or
-# no pad. A smaller tap adds up to 0.02 ns at the slow corner and next to
-# nothing at the fast one; a pad adds about 0.09 and 0.04 ns. Nothing
+# Each candidate is a master for the tap and one or two pads behind it, the
+# last of them at one of the distances, or no pad. A smaller tap adds up to
+# 0.02 ns at the slow corner and next to nothing at the fast one. Nothing
 # smaller than sg13g2_buf_4 drives a partition's pin, and nothing smaller
 # than sg13g2_buf_8 drives it without a pad, to keep the pin's slew.
 proc trim_partition_pins {} {
@@ -77,41 +101,48 @@ proc trim_partition_pins {} {
         set tap_master [[$tap getMaster] getName]
         set name clock_trim_[$inst getName]
         lassign [corner_arrivals $pin] slow fast
-        set best [list [window_margin $slow $fast $windows] $tap_master {} $slow $fast]
+        set best [list [window_margin $slow $fast $windows] $tap_master {} 0 $slow $fast]
         foreach pads $pad_choices {
-            set driver $tap
-            set count 0
-            foreach master $pads {
-                pad_behind $driver ${name}_[incr count] $master
-                set driver [$block findInst ${name}_$count]
-            }
+            set detours [expr {[llength $pads] ? $::trim_detours : {0}}]
             set tap_choices [lsort -unique [list $tap_master sg13g2_buf_8]]
             if {[llength $pads]} { set tap_choices [lsort -unique [concat $tap_master $::trim_pad_masters]] }
-            foreach tap_choice $tap_choices {
-                $tap swapMaster [[ord::get_db] findMaster $tap_choice]
-                lassign [corner_arrivals $pin] padded_slow padded_fast
-                set margin [window_margin $padded_slow $padded_fast $windows]
-                puts [format "  candidate %s: tap %s, pads {%s}: %.3f/%.3f ns, margin %.3f ns" $pin $tap_choice $pads \
-                    $padded_slow $padded_fast $margin]
-                if {$margin > [lindex $best 0]} {
-                    set best [list $margin $tap_choice $pads $padded_slow $padded_fast]
+            foreach detour $detours {
+                set driver $tap
+                set count 0
+                foreach master $pads {
+                    incr count
+                    pad_behind $driver ${name}_$count $master [expr {$count == [llength $pads] ? $detour : 0}]
+                    set driver [$block findInst ${name}_$count]
                 }
+                foreach tap_choice $tap_choices {
+                    $tap swapMaster [[ord::get_db] findMaster $tap_choice]
+                    lassign [corner_arrivals $pin] padded_slow padded_fast
+                    set margin [window_margin $padded_slow $padded_fast $windows]
+                    puts [format "  candidate %s: tap %s, pads {%s} %d um out: %.3f/%.3f ns, margin %.3f ns" $pin \
+                        $tap_choice $pads $detour $padded_slow $padded_fast $margin]
+                    if {$margin > [lindex $best 0]} {
+                        set best [list $margin $tap_choice $pads $detour $padded_slow $padded_fast]
+                    }
+                }
+                $tap swapMaster [[ord::get_db] findMaster $tap_master]
+                if {!$count} continue
+                for {} {$count > 0} {incr count -1} { remove_clock_pad [$block findInst ${name}_$count] }
+                estimate_net [[$tap findITerm X] getNet]
             }
-            $tap swapMaster [[ord::get_db] findMaster $tap_master]
-            for {} {$count > 0} {incr count -1} { remove_clock_pad [$block findInst ${name}_$count] }
         }
-        lassign $best margin tap_choice pads slow_after fast_after
+        lassign $best margin tap_choice pads detour slow_after fast_after
         set driver $tap
         set count 0
         foreach master $pads {
             lappend ::trim_changed_nets [[$driver findITerm X] getNet]
-            pad_behind $driver ${name}_[incr count] $master
+            incr count
+            pad_behind $driver ${name}_$count $master [expr {$count == [llength $pads] ? $detour : 0}]
             set driver [$block findInst ${name}_$count]
             lappend ::trim_changed_nets [[$driver findITerm X] getNet]
         }
         $tap swapMaster [[ord::get_db] findMaster $tap_choice]
-        puts [format "Clock trim %s: %.3f/%.3f ns (slow/fast), tap %s, pads {%s}, %.3f/%.3f ns, margin %.3f ns" \
-            $pin $slow $fast $tap_choice $pads $slow_after $fast_after $margin]
+        puts [format "Clock trim %s: %.3f/%.3f ns (slow/fast), tap %s, pads {%s} %d um out, %.3f/%.3f ns, margin %.3f ns" \
+            $pin $slow $fast $tap_choice $pads $detour $slow_after $fast_after $margin]
     }
 }
 
@@ -134,6 +165,7 @@ proc trim_own_registers {} {
         set padded [window_margin $padded_slow $padded_fast $::trim_sink_window]
         if {$padded <= $margin} {
             remove_clock_pad [[ord::get_db_block] findInst $name]
+            estimate_net [[$root findITerm X] getNet]
             break
         }
         lappend ::trim_changed_nets [[$root findITerm X] getNet] \

@@ -22,6 +22,13 @@ proc extract_and_report {label} {
         adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
         write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
     }
+    # adjust_rc scales by the ratio to the factor last set, and that factor
+    # outlives a new extraction: without going back to 1.0 here, every later
+    # extraction of the session came out at 1.27 times the nominal
+    # capacitance for the slow corner and at 1.0 for the fast one, and the
+    # ECO's rounds after the trim repaired against those (the partition pins
+    # read 0.08 ns later than on the hand-off SPEF in top_routed_7f).
+    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
     estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef

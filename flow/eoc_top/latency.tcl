@@ -128,3 +128,24 @@ for {set index 0} {$index < [llength $nets]} {incr index} {
     incr spaced_nets
 }
 puts "Register tree nets at double spacing: $spaced_nets"
+
+# EAST TAP FEED
+# Extracted, the east arm's net to partitions 2 and 3 carried 0.229 pF
+# against the west's 0.138 pF over the same 1.1 mm, since it runs beside
+# the record streams, and put their pins 0.05 to 0.08 ns after the west
+# ones at the slow corner (top_routed_7f). It routes at double spacing. With
+# both tap feeds spaced, the nets carried 0.148 and 0.122 pF and every pin
+# came 0.06 ns earlier, too early for one pad and too late for two
+# (top_routed_8b).
+set root_x [lindex [[[ord::get_db_block] findInst clock_trunk_root_1] getLocation] 0]
+set spaced_feeds 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_trunk_tap*_1 [$inst getName]]} continue
+    if {[lindex [$inst getLocation] 0] < $root_x} continue
+    set net [input_net $inst]
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    assign_ndr -ndr clock_2s -net [$net getName]
+    incr spaced_feeds
+}
+if {$spaced_feeds != 1} { error "$spaced_feeds east tap feeds at double spacing, not 1" }
+puts "East tap feed at double spacing"

@@ -8,7 +8,7 @@ KEPT = 6
 MOVED_PIN = "u_partition2/clk_core"
 MOVED_MODE = "func"
 MOVED_CORNER = "fast"
-MOVED_VALUE = "0.7600"
+MOVED_VALUE = "0.6600"
 
 
 def cut(source, target, mode):
