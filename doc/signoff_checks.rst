@@ -271,10 +271,11 @@ in both modes:
 ``make check-clock-fault`` runs the script on the kept tables of
 ``tests/cases/clock_window``, where ``u_partition2`` reaches its pin at
 0.660 ns in func mode at the fast corner, below the 0.68 ns edge of its
-window. ``make_case.py`` in the case folder cut those tables from the tables
-above, six registers per clock nearest the median, so that the moved pin is
-the only miss. The check prints exactly one line, ``FAIL: fast func
-u_partition2/clk_core pin: 0.660 ns below the window 0.68 to 0.82 ns``. The
+window. ``make_case.py`` in the case folder cut those tables from the
+clock tables of top_routed_8f, six registers per clock nearest the median,
+so that the moved pin is the only sink outside its window. The check prints
+two lines, ``FAIL: fast func u_partition2/clk_core pin: 0.660 ns below the
+window 0.68 to 0.82 ns`` and the pins' spread of 0.117 ns against 0.1 ns. The
 same target then passes the top's shift SDC, which has no window line, in
 place of the partition's and expects ``0 clk_core_pin_window lines``. Note
 that ``make own-check-faults`` does not include ``check-clock-fault``, so it

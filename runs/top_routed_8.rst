@@ -111,18 +111,35 @@ The ECO itself converged: one round in 8c and 8d (568 cells in 8d), with
 setup +0.145 and +0.166 ns and hold +0.059 and +0.066 ns on its last
 extraction, against three rounds and 828 cells in make_signoff_4.
 
-What the figures say
---------------------
+Windows centred on sign-off's parasitics
+----------------------------------------
 
-A pin meets both windows only between about 1.69 and 1.75 ns at the slow
-corner, so no pin can have more than 18 ps to either window, and the ECO,
-which routes every signal wire again in each round, moved pins with
-unchanged taps and pads by up to 18 ps. The trim cannot hold every pin
-inside both windows on these windows. The fix at the cause is to centre
-the fast window on the trunk as sign-off reads it (Specification,
-Clocking), which is not built yet. ``make check-clock`` was not run on
-these databases, since none of them met the windows in the ECO's own
-reading, which equals the hand-off SPEF's.
+A pin met both windows only between about 1.69 and 1.75 ns at the slow
+corner, so no pin could have more than 18 ps to either window, and the
+ECO, which routes every signal wire again in each round, moved pins with
+unchanged taps and pads by up to 18 ps. No trim could hold every pin
+inside both windows. The fast window had been centred on the trunk as
+read on the flow's nominal SPEF. It is now centred on the trunk as
+sign-off reads it, at the same width, 0.68 to 0.82 ns, and the third
+row's fast window is 1.19 to 1.55 ns (Specification, Clocking).
+
+top_routed_8f is the ECO on 8e's routed database with those windows. The
+trim added no pad at any pin (margins 0.050 to 0.063 ns) and one
+``sg13g2_buf_16`` behind the register root. After its one round:
+
+========================= ================== ================== ===============
+Sinks                     Slow               Fast               Worst margin
+========================= ================== ================== ===============
+Partition pins            1.645 to 1.674     0.765 to 0.777     0.043 ns
+Own registers             up to 3.197        from 1.328         0.053 ns
+========================= ================== ================== ===============
+
+``make check-clock`` on it, on the hand-off SPEF of each corner, passed
+with the same figures: pins 1.645 to 1.674 ns slow, 1.091 to 1.110 ns
+typical and 0.765 to 0.777 ns fast (spread 0.029 ns at most), every sink
+2.775 to 3.197 ns slow and 1.287 to 1.438 ns fast, and skew 0.423 ns at
+most. Its views are the ones in views/, and the clock window case was cut
+again from its tables.
 
 ========================== ======== ========== ========= ======== =============================
 Pass                       Setup    Hold       Rounds    Cells    Worst pin margin (ns)
@@ -131,8 +148,9 @@ make_signoff_4 (ECO)       n/a      n/a        3         828      -0.008 (hand-o
 top_routed_8a              +0.025   +0.075     2         662      -0.008, ``u_partition3``
 top_routed_8c              +0.145   +0.059     1         470      -0.007, ``u_partition0``
 top_routed_8d              +0.166   +0.066     1         568      -0.003, ``u_partition0`` and 1
-top_routed_8f              F_SETUP   F_HOLD     F_R       F_C      F_M
+top_routed_8f              +0.240   +0.049     1         466      +0.043, ``u_partition1``
 ========================== ======== ========== ========= ======== =============================
 
 Setup and hold are the ECO's own reading of its last extraction, slow and
-fast corner, func mode. Sign-off was not run on these passes.
+fast corner, func mode, and the margins are to the windows of each pass's
+time. Sign-off was not run on these passes.

@@ -21,7 +21,7 @@ set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair1_lane1/
 # depend on it, because every register and every port reference carries
 # the same latency.
 if {![info exists handoff_corner]} { set handoff_corner slow }
-set_clock_latency -source [dict get {slow 1.6500 typ 1.1300 fast 0.8400} $handoff_corner] [get_clocks {clk_core}]
+set_clock_latency -source [dict get {slow 1.6500 typ 1.1300 fast 0.7500} $handoff_corner] [get_clocks {clk_core}]
 
 # Port delays count from the reference pin of their clock, the register
 # clock pin nearest the mean clock arrival at every corner.

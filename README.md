@@ -18,16 +18,18 @@ signoff` from a clean checkout of that commit, with an empty build folder
 commit (runs/releases.rst); release 1.0 is 19817b4, where `signoff run
 --release` gave SIGNOFF PASS at both levels (runs/release_1.0.rst). RTL
 freeze is declared at commit d146d79 with two later changes recorded under
-its rules (runs/rtl_freeze.rst). `signoff/pending` lists the two misses
-of the current flow: the top's `rebuilt` (views/ still hold release 1.0's
-views) and the clock table's `u_partition3` pin.
+its rules (runs/rtl_freeze.rst).
 
 Since release 1.0 the flow reads the clock table on sign-off's parasitics,
 runs a stricter antenna check on both GDS, trims the top's clock on its
-own extraction and extracts its ECO cleanly (doc/implementation.rst,
-runs/top_routed_7.rst). Release 1.0.1 is to come from one clean `make
-signoff` of that flow; until it is recorded in runs/releases.rst, release
-1.0 is the signed-off design and its figures below stand.
+own extraction and extracts its ECO cleanly, and the partitions' fast pin
+window is centred on the parasitics that sign-off reads
+(doc/specification.rst, Clocking; runs/top_routed_7.rst,
+runs/top_routed_8.rst). On the working build of that flow every clock
+figure meets its window and limit, and views/ holds its views. Release
+1.0.1 is to come from one clean `make signoff` of it; until it is recorded
+in runs/releases.rst, release 1.0 is the signed-off design and its figures
+below stand.
 
 ## Targets and results
 
@@ -64,15 +66,14 @@ and IR sum pass.
 ## Open items
 
 - On release 1.0's layout, read on the hand-off SPEF of each corner (the
-  parasitics that sign-off reads), the clock table misses: partitions 2
-  and 3 reach their pins at 0.764 and 0.745 ns at the fast corner against
-  the window's 0.77 ns, and the top's own registers start at 1.270 ns
-  against 1.28 ns (runs/top_routed_7.rst). The figures in the table below
-  read the flow's nominal SPEF. With the new flow (working build,
-  top_routed_7f) every figure meets its window and limit but
-  `u_partition3`'s pin at the slow corner, 1.758 ns against 1.75 ns: the
-  ECO's trim put it 1 ps inside, the limit of its 0.09 ns pads, and the
-  ECO's later routing added 9 ps.
+  parasitics that sign-off reads), the clock table misses the fast windows
+  of that release: partitions 2 and 3 reach their pins at 0.764 and 0.745
+  ns against 0.77 ns, and the top's own registers start at 1.270 ns against
+  1.28 ns (runs/top_routed_7.rst). The figures in the table above read the
+  flow's nominal SPEF. The fast windows are now 0.68 to 0.82 ns at the pins
+  and 1.19 to 1.55 ns at the sinks, centred on sign-off's parasitics at
+  the same width, and on the working build of top_routed_8f every figure
+  meets them with the pins 0.043 ns or more inside.
 - The stricter antenna deck found 25 gate shapes over the rule in release
   1.0's top GDS (the partition's is clean), seven of them at buffers that
   the ECO put at partition outputs without a diode (doc/signoff_checks.rst).
@@ -81,14 +82,15 @@ and IR sum pass.
   the locked files (runs/make_signoff_4.rst), passed every sign-off check
   of timing, DRC, LVS, IR and mutants at both levels (top setup +0.346 ns,
   hold +0.043 ns), with `lock` compared. It failed `rebuilt`, because
-  views/ still holds release 1.0's views and a parser fault (fixed since)
-  left the budget tables unwritten, and check-clock by the 8 ps at
-  `u_partition3`.
+  views/ still held release 1.0's views and a parser fault (fixed since)
+  left the budget tables unwritten, and check-clock by 8 ps at
+  `u_partition3`. Every repair round of that run's top ECO read the
+  capacitance 27% high at the slow corner and nominal at the fast one,
+  because `adjust_rc` kept its factor across extractions; fixed since
+  (runs/top_routed_8.rst).
 - The output FIFO's read registers are not at their SRAMs' pins (review
   finding DR6): moved there, the top no longer routed (runs/top_routed_7.rst).
-- The top's ECO times func mode only, and its extraction after a round
-  reads the clock about 0.09 ns later than the hand-off SPEF of the same
-  layout; the cause is not known.
+- The top's ECO times func mode only.
 - Surviving mutants, each explained in doc/verification.rst (Mutant
   check): at `eoc_partition` the control mutant
   `rtl/partition/eoc_frame_buffer.sv:32` (`u_drain.token_lane[0]` stuck at
