@@ -1,6 +1,7 @@
 {
   "top": "eoc_partition",
   "files": [
+    "rtl/lib/eoc_clock_gate.sv",
     "rtl/lib/eoc_sram_1p.sv",
     "rtl/partition/eoc_bank_pairs.sv",
     "rtl/partition/eoc_drain.sv",
@@ -28,7 +29,6 @@
   "bench": {
     "top": "eoc_tb",
     "files": [
-      "rtl/lib/eoc_clock_gate.sv",
       "rtl/lib/eoc_reset_sync.sv",
       "rtl/lib/eoc_sram_2p.sv",
       "rtl/top/eoc_clock_reset.sv",

@@ -13,4 +13,8 @@ module eoc_clock_gate (
     .GCLK (gated_clk)
   );
 
+  // A four-state run counts a 0 to X step of the gated clock as a rising edge, so
+  // an unknown enable would pass for a good one. It is flagged where the latch takes it.
+  a_enable_known: assert property (@(posedge clk) test_enable || enable === 1'b0 || enable === 1'b1);
+
 endmodule

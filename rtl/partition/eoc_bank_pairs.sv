@@ -2,6 +2,7 @@
 module eoc_bank_pairs (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             scan_enable,
 
   // RECORDS AND MARK AT STAGE S
   input  logic [1:0]       record_valid,         // in pick order
@@ -75,28 +76,60 @@ module eoc_bank_pairs (
     if (!rst_core_n) begin
       frame_written <= 10'd0;
       frame_dropped <= 10'd0;
-      frame_number  <= 16'd0;
     end else if (mark_valid) begin
       frame_written <= 10'd0;
       frame_dropped <= 10'd0;
-      frame_number  <= frame_number + 16'd1;
     end else begin
       frame_written <= written_next;
       frame_dropped <= dropped_next;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // FRAME NUMBER AND PAIR SUMMARIES
+  // These load only at a mark, each behind its own gate.
+  logic frame_clk;
+
+  eoc_clock_gate u_frame_gate (
+    .clk         (clk_core),
+    .enable      (mark_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      pair_frame_number    <= '0;
-      pair_records_written <= '0;
-      pair_records_dropped <= '0;
-      pair_rows_dropped    <= '0;
-    end else if (mark_valid && pair_open) begin
-      pair_frame_number[record_pair]    <= frame_number;
-      pair_records_written[record_pair] <= written_next;
-      pair_records_dropped[record_pair] <= dropped_next;
-      pair_rows_dropped[record_pair]    <= mark_rows_dropped;
+      frame_number <= 16'd0;
+    end else if (mark_valid) begin
+      frame_number <= frame_number + 16'd1;
+    end
+  end
+
+  logic [1:0] summary_load;
+
+  for (genvar p = 0; p < 2; p++) begin : g_summary
+    logic gated_clk;
+
+    assign summary_load[p] = mark_valid && pair_open && record_pair == 1'(p);
+
+    eoc_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (summary_load[p]),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        pair_frame_number[p]    <= 16'd0;
+        pair_records_written[p] <= 10'd0;
+        pair_records_dropped[p] <= 10'd0;
+        pair_rows_dropped[p]    <= 9'd0;
+      end else if (summary_load[p]) begin
+        pair_frame_number[p]    <= frame_number;
+        pair_records_written[p] <= written_next;
+        pair_records_dropped[p] <= dropped_next;
+        pair_rows_dropped[p]    <= mark_rows_dropped;
+      end
     end
   end
 

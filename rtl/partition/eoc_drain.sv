@@ -2,6 +2,7 @@
 module eoc_drain (
   input  logic                  clk_core,
   input  logic                  rst_core_n,
+  input  logic                  scan_enable,
 
   // BANK PAIRS
   input  logic                  drain_request,
@@ -157,23 +158,57 @@ module eoc_drain (
   assign shifted_valid = pop ? {1'b0, skid_valid[SKID_DEPTH-1:1]} : skid_valid;
   assign free_slot     = ~shifted_valid & {shifted_valid[SKID_DEPTH-2:0], 1'b1};
 
+  // Slot 0 drives rec_data and stays on the free clock. Slots 1 to 4 load behind
+  // gates of their own, on a push into the slot or a pop.
+  logic [SKID_DEPTH-1:0] slot_fill;
+  logic [SKID_DEPTH-1:0] slot_load;
+
+  always_comb begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      slot_fill[i] = push && free_slot[i];
+      slot_load[i] = slot_fill[i] || (pop && i < SKID_DEPTH - 1);
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      skid_valid <= '0;
-      skid_word  <= '0;
-      skid_last  <= '0;
+      skid_valid   <= '0;
+      skid_word[0] <= 32'd0;
+      skid_last[0] <= 1'b0;
     end else begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        if (push && free_slot[i]) begin
-          skid_valid[i] <= 1'b1;
-          skid_word[i]  <= word;
-          skid_last[i]  <= token_kind[2] == KIND_SUMMARY;
+      skid_valid <= slot_fill | shifted_valid;
+      if (slot_fill[0]) begin
+        skid_word[0] <= word;
+        skid_last[0] <= token_kind[2] == KIND_SUMMARY;
+      end else if (pop) begin
+        skid_word[0] <= skid_word[1];
+        skid_last[0] <= skid_last[1];
+      end
+    end
+  end
+
+  for (genvar i = 1; i < SKID_DEPTH; i++) begin : g_skid_slot
+    logic gated_clk;
+
+    eoc_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (slot_load[i]),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        skid_word[i] <= 32'd0;
+        skid_last[i] <= 1'b0;
+      end else if (slot_load[i]) begin
+        if (slot_fill[i]) begin
+          skid_word[i] <= word;
+          skid_last[i] <= token_kind[2] == KIND_SUMMARY;
         end else begin
-          skid_valid[i] <= shifted_valid[i];
-          if (pop && i < SKID_DEPTH - 1) begin
-            skid_word[i] <= skid_word[i+1];
-            skid_last[i] <= skid_last[i+1];
-          end
+          // The last slot never shifts; the index wraps only to stay in range.
+          skid_word[i] <= skid_word[(i + 1) % SKID_DEPTH];
+          skid_last[i] <= skid_last[(i + 1) % SKID_DEPTH];
         end
       end
     end

@@ -2,6 +2,7 @@
 module eoc_extractor (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             scan_enable,
 
   // ROW FIFO HEAD
   input  logic             head_valid,
@@ -206,12 +207,8 @@ module eoc_extractor (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       flags <= 64'd0;
-      row   <= 9'd0;
     end else begin
       flags <= head_pop ? head_flags : flags_left;
-      if (head_pop) begin
-        row <= head_row;
-      end
     end
   end
 
@@ -237,13 +234,25 @@ module eoc_extractor (
     end
   end
 
+  // ROW DATA
   // The hit maps of a pick come from this copy, which changes only at a load. The last
   // pair of a row is thus selected before the next row replaces it.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  logic row_clk;
+
+  eoc_clock_gate u_row_gate (
+    .clk         (clk_core),
+    .enable      (head_pop),
+    .test_enable (scan_enable),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       data <= 512'd0;
+      row  <= 9'd0;
     end else if (head_pop) begin
       data <= head_data;
+      row  <= head_row;
     end
   end
 

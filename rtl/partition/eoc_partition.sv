@@ -21,9 +21,10 @@ module eoc_partition #(
   input  logic [31:0]  cfg_wdata,
   output logic [31:0]  cfg_rdata,
 
-  // Scan chains are stitched by the flow after synthesis.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan chains are stitched by the flow after synthesis. scan_enable opens every
+  // clock gate.
   input  logic         scan_enable,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out
@@ -48,6 +49,7 @@ module eoc_partition #(
   eoc_row_input u_row_input (
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
+    .scan_enable       (scan_enable),
     .row_valid         (row_valid),
     .row_beat          (row_beat),
     .row_address       (row_address),
@@ -80,6 +82,7 @@ module eoc_partition #(
   ) u_row_fifo (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
+    .scan_enable (scan_enable),
     .push       (row_push),
     .push_data  ({row_parity, row_number, row_flags, row_bits}),
     .pop        (head_pop),
@@ -104,6 +107,7 @@ module eoc_partition #(
   eoc_extractor u_extractor (
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
+    .scan_enable       (scan_enable),
     .head_valid        (~queue_empty),
     .head_data         (head_bits),
     .head_flags        (head_flags),
@@ -146,6 +150,7 @@ module eoc_partition #(
   eoc_bank_pairs u_bank_pairs (
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
+    .scan_enable          (scan_enable),
     .record_valid         (pick_valid),
     .record_pair          (pick_parity),
     .mark_valid           (pick_mark),
@@ -216,6 +221,7 @@ module eoc_partition #(
   eoc_drain u_drain (
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
+    .scan_enable          (scan_enable),
     .drain_request        (drain_request),
     .drain_pair           (drain_pair),
     .pair_frame_number    (pair_frame_number),
@@ -239,6 +245,7 @@ module eoc_partition #(
   eoc_partition_regs u_regs (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
+    .scan_enable     (scan_enable),
     .cfg_select      (cfg_select),
     .cfg_write       (cfg_write),
     .cfg_address     (cfg_address),

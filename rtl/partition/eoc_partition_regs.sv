@@ -2,6 +2,7 @@
 module eoc_partition_regs (
   input  logic            clk_core,
   input  logic            rst_core_n,
+  input  logic            scan_enable,
 
   // REQUEST PORT
   input  logic            cfg_select,
@@ -36,14 +37,26 @@ module eoc_partition_regs (
   assign read_request  = cfg_select & ~cfg_write;
 
   // COLUMN MASKS
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      column_mask <= {512{1'b1}};
-    end else begin
-      for (int m = 0; m < 16; m++) begin
-        if (write_request && cfg_address == 6'(m)) begin
-          column_mask[32*m +: 32] <= cfg_wdata;
-        end
+  // One gate for each word, opened by the word's write.
+  logic [15:0] mask_load;
+
+  for (genvar m = 0; m < 16; m++) begin : g_mask_word
+    logic gated_clk;
+
+    assign mask_load[m] = write_request && cfg_address == 6'(m);
+
+    eoc_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (mask_load[m]),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        column_mask[32*m +: 32] <= {32{1'b1}};
+      end else if (mask_load[m]) begin
+        column_mask[32*m +: 32] <= cfg_wdata;
       end
     end
   end
@@ -66,15 +79,30 @@ module eoc_partition_regs (
   end
 
   // COUNTERS
-  // A write clears the counter and keeps the event of the same cycle.
+  // A write clears the counter and keeps the event of the same cycle. Each counter
+  // has a gate of its own, opened by its registered event or its write.
   logic [4:0][31:0] counter;
+  logic [4:0]       counter_write;
+  logic [4:0]       counter_load;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      counter <= '0;
-    end else begin
-      for (int c = 0; c < 5; c++) begin
-        if (write_request && cfg_address == FIRST_COUNTER + 6'(c)) begin
+  for (genvar c = 0; c < 5; c++) begin : g_counter
+    logic gated_clk;
+
+    assign counter_write[c] = write_request && cfg_address == FIRST_COUNTER + 6'(c);
+    assign counter_load[c]  = event_count[c] != 2'd0 || counter_write[c];
+
+    eoc_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (counter_load[c]),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        counter[c] <= 32'd0;
+      end else if (counter_load[c]) begin
+        if (counter_write[c]) begin
           counter[c] <= {30'd0, event_count[c]};
         end else begin
           counter[c] <= counter[c] + {30'd0, event_count[c]};
@@ -85,6 +113,7 @@ module eoc_partition_regs (
 
   // READ DATA
   logic [31:0] read_value;
+  logic        rdata_clk;
 
   always_comb begin
     if (cfg_address < FIRST_COUNTER) begin
@@ -98,7 +127,14 @@ module eoc_partition_regs (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  eoc_clock_gate u_rdata_gate (
+    .clk         (clk_core),
+    .enable      (read_request),
+    .test_enable (scan_enable),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cfg_rdata <= 32'd0;
     end else if (read_request) begin

@@ -5,6 +5,7 @@ module eoc_row_fifo #(
 ) (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             scan_enable,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -24,14 +25,25 @@ module eoc_row_fifo #(
   logic [1:0]                  write_index;
   logic [1:0]                  read_index;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      slots <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push && write_index == 2'(i)) begin
-          slots[i] <= push_data;
-        end
+  // Each slot has its own gate, opened by a push into it.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_load;
+    logic gated_clk;
+
+    assign slot_load = push && write_index == 2'(i);
+
+    eoc_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (slot_load),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slots[i] <= '0;
+      end else if (slot_load) begin
+        slots[i] <= push_data;
       end
     end
   end

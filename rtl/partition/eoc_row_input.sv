@@ -2,6 +2,7 @@
 module eoc_row_input (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_enable,
 
   // ROW BUS
   input  logic         row_valid,
@@ -64,25 +65,43 @@ module eoc_row_input (
   end
 
   // HELD BEAT 0
+  // low_valid loads in every cycle. The rest loads only with beat 0, behind its own
+  // gate, and is read only while low_valid is high.
   logic         in_frame;                // beat 0 of row 0 seen since reset
   logic         low_valid;
   logic [8:0]   low_address;
   logic [255:0] low_bits;
   logic [31:0]  low_flags;
   logic         first_row;
+  logic         beat0_load;
+  logic         beat0_clk;
 
-  assign first_row = pin_valid & ~pin_beat & (pin_address == 9'd0);
+  assign first_row  = pin_valid & ~pin_beat & (pin_address == 9'd0);
+  assign beat0_load = pin_valid & ~pin_beat;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      low_valid <= 1'b0;
+    end else begin
+      low_valid <= beat0_load & (in_frame | first_row);
+    end
+  end
+
+  eoc_clock_gate u_beat0_gate (
+    .clk         (clk_core),
+    .enable      (beat0_load),
+    .test_enable (scan_enable),
+    .gated_clk   (beat0_clk)
+  );
+
+  always_ff @(posedge beat0_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       in_frame    <= 1'b0;
-      low_valid   <= 1'b0;
       low_address <= 9'd0;
       low_bits    <= 256'd0;
       low_flags   <= 32'd0;
-    end else begin
+    end else if (beat0_load) begin
       in_frame    <= in_frame | first_row;
-      low_valid   <= pin_valid & ~pin_beat & (in_frame | first_row);
       low_address <= pin_address;
       low_bits    <= low_masked;
       low_flags   <= low_group_flags;

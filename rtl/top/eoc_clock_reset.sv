@@ -36,7 +36,9 @@ module eoc_clock_reset (
     end
   end
 
-  assign cfg_phase = toggle_q;
+  // Held high in scan mode, so that no gate enable reads the toggle, which is
+  // outside the chains.
+  assign cfg_phase = toggle_q || scan_mode;
 
   // The gate latches toggle_q while clk_core is low, so clk_cfg rises at the
   // edge that ends each cycle with toggle_q high. Scan mode holds it open.

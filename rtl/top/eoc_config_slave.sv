@@ -28,7 +28,8 @@ module eoc_config_slave (
   output logic [2:0]  request_target,
   output logic [5:0]  request_address,
   output logic [31:0] request_wdata,
-  input  logic [31:0] return_data
+  input  logic [31:0] return_data,
+  output logic        return_wait     // a core read waits for return_data
 );
 
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
@@ -180,5 +181,8 @@ module eoc_config_slave (
 
   assign s_axil_bresp = resp_q;
   assign s_axil_rresp = resp_q;
+
+  // The relays' return stages load only while this is high.
+  assign return_wait = state_q == CORE_WAIT && !request_write;
 
 endmodule

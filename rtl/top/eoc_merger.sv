@@ -2,6 +2,7 @@
 module eoc_merger (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic [3:0]       in_valid,
   output logic [3:0]       in_ready,
   input  logic [3:0][31:0] in_data,
@@ -311,7 +312,6 @@ module eoc_merger (
     if (!rst_n) begin
       entry_q         <= '0;
       entry_valid_q   <= '0;
-      header_q        <= '0;
       header_valid_q  <= '0;
       in_ready        <= '0;
       frame_active_q  <= 1'b0;
@@ -324,7 +324,6 @@ module eoc_merger (
     end else begin
       entry_q         <= entry_next;
       entry_valid_q   <= entry_valid_next;
-      header_q        <= header_next;
       header_valid_q  <= header_valid_next;
       for (int i = 0; i < 4; i++) begin
         in_ready[i] <= !entry_valid_next[i][DEPTH-1] && !header_valid_next[i][1];
@@ -344,6 +343,32 @@ module eoc_merger (
       out_valid[0] <= first_any || trailer_go || align_go;
       out_valid[1] <= second_any || (trailer_go && align_go);
       out_word     <= word_next;
+    end
+  end
+
+  // HEADER QUEUES
+  // Each queue loads behind its own gate, on a push or when its frame aligns.
+  // The alignment term reads lower_q, a free register, rather than header_q.
+  logic [3:0] header_load;
+
+  for (genvar i = 0; i < 4; i++) begin : g_header
+    logic gated_clk;
+
+    assign header_load[i] = push_header[i] || (align_go && next_part[i]);
+
+    eoc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (header_load[i]),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        header_q[i] <= '0;
+      end else if (header_load[i]) begin
+        header_q[i] <= header_next[i];
+      end
     end
   end
 

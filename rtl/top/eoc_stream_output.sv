@@ -4,6 +4,7 @@ module eoc_stream_output #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   output logic        credit_return,
@@ -65,16 +66,38 @@ module eoc_stream_output #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_q      <= '0;
       write_index_q <= '0;
       read_index_q  <= '0;
     end else begin
       if (stage2_valid_q) begin
-        buffer_q[write_index_q[INDEX_WIDTH-1:0]] <= {stage2_last_q, stage2_full_q, stage2_data_q};
-        write_index_q                            <= write_index_q + 1'b1;
+        write_index_q <= write_index_q + 1'b1;
       end
       if (pop) begin
         read_index_q <= read_index_q + 1'b1;
+      end
+    end
+  end
+
+  // Each entry loads behind its own gate, opened by a write into it.
+  logic [DEPTH-1:0] entry_load;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic gated_clk;
+
+    assign entry_load[i] = stage2_valid_q && write_index_q[INDEX_WIDTH-1:0] == INDEX_WIDTH'(i);
+
+    eoc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_q[i] <= '0;
+      end else if (entry_load[i]) begin
+        buffer_q[i] <= {stage2_last_q, stage2_full_q, stage2_data_q};
       end
     end
   end

@@ -85,6 +85,7 @@ module eoc_top (
   logic [3:0][31:0]  config_return;
   logic [3:0]        partition_select;
   logic [3:0][31:0]  partition_rdata;
+  logic              return_wait;
 
   eoc_config_slave u_config (
     .clk_cfg         (clk_cfg),
@@ -111,7 +112,8 @@ module eoc_top (
     .request_target  (request_target),
     .request_address (request_address),
     .request_wdata   (request_wdata),
-    .return_data     (config_return[0])
+    .return_data     (config_return[0]),
+    .return_wait     (return_wait)
   );
 
   // CONFIGURATION BRIDGE
@@ -124,6 +126,8 @@ module eoc_top (
   ) u_config_relay0 (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_enable      (scan_enable),
+    .return_enable    (return_wait),
     .in_select        (request_select),
     .in_write         (request_write),
     .in_target        (request_target),
@@ -144,6 +148,8 @@ module eoc_top (
   ) u_config_relay1 (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_enable      (scan_enable),
+    .return_enable    (return_wait),
     .in_select        (config_select[0]),
     .in_write         (config_write[0]),
     .in_target        (config_target[0]),
@@ -164,6 +170,8 @@ module eoc_top (
   ) u_config_relay2 (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_enable      (scan_enable),
+    .return_enable    (return_wait),
     .in_select        (config_select[1]),
     .in_write         (config_write[1]),
     .in_target        (config_target[1]),
@@ -184,6 +192,8 @@ module eoc_top (
   ) u_config_relay3 (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_enable      (scan_enable),
+    .return_enable    (return_wait),
     .in_select        (config_select[2]),
     .in_write         (config_write[2]),
     .in_target        (config_target[2]),
@@ -326,16 +336,21 @@ module eoc_top (
     assign partition_ready[k] = stage_ready[k][0];
     assign stage_data[k][0]   = filled_data[k];
 
+    // The first stage behind each partition stays free of gates, to keep
+    // its clock arrival at the partition boundary.
     for (genvar j = 0; j < STAGES; j++) begin : g_stage
-      eoc_record_relay u_relay (
-        .clk       (clk_core),
-        .rst_n     (core_reset_n),
-        .in_valid  (stage_valid[k][j]),
-        .in_ready  (stage_ready[k][j]),
-        .in_data   (stage_data[k][j]),
-        .out_valid (stage_valid[k][j+1]),
-        .out_ready (stage_ready[k][j+1]),
-        .out_data  (stage_data[k][j+1])
+      eoc_record_relay #(
+        .GATED (j != 0)
+      ) u_relay (
+        .clk         (clk_core),
+        .rst_n       (core_reset_n),
+        .scan_enable (scan_enable),
+        .in_valid    (stage_valid[k][j]),
+        .in_ready    (stage_ready[k][j]),
+        .in_data     (stage_data[k][j]),
+        .out_valid   (stage_valid[k][j+1]),
+        .out_ready   (stage_ready[k][j+1]),
+        .out_data    (stage_data[k][j+1])
       );
     end
 
@@ -350,14 +365,15 @@ module eoc_top (
   logic [1:0][31:0] merged_word;
 
   eoc_merger u_merger (
-    .clk       (clk_core),
-    .rst_n     (core_reset_n),
-    .in_valid  (merge_valid),
-    .in_ready  (merge_ready),
-    .in_data   (merge_data),
-    .stall     (fifo_space_low),
-    .out_valid (merged_valid),
-    .out_word  (merged_word)
+    .clk         (clk_core),
+    .rst_n       (core_reset_n),
+    .scan_enable (scan_enable),
+    .in_valid    (merge_valid),
+    .in_ready    (merge_ready),
+    .in_data     (merge_data),
+    .stall       (fifo_space_low),
+    .out_valid   (merged_valid),
+    .out_word    (merged_word)
   );
 
   logic        beat_valid;
@@ -382,6 +398,7 @@ module eoc_top (
   eoc_core_registers u_core_registers (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .scan_enable        (scan_enable),
     .request_select     (config_select[3]),
     .request_core       (config_target[3][2]),
     .request_write      (config_write[3]),
@@ -411,6 +428,7 @@ module eoc_top (
   eoc_stream_output u_stream_output (
     .clk           (clk_core),
     .rst_n         (core_reset_n),
+    .scan_enable   (scan_enable),
     .in_valid      (fifo_read_valid),
     .in_data       (fifo_read_data),
     .credit_return (credit_return),
