@@ -337,3 +337,33 @@ check-eco-log-fault:
 	fi
 	cat $(CHECK_BUILD)/eco_log_fault.log
 	grep -q '^FAIL: .*: 4 SPEF lines did not attach (STA-1651)$$' $(CHECK_BUILD)/eco_log_fault.log
+
+# CLOCK GATES
+# The gate list in the specification is generated from a Yosys elaboration
+# of the RTL. The check elaborates again, traces every gate's test enable to
+# the level's scan_enable port and compares gates and gated flops with the
+# committed list.
+GATE_BUILD = $(CHECK_BUILD)/gate_list
+
+gate-list:
+	$(CHECK_PYTHON) scripts/gate_list.py write --work $(GATE_BUILD)
+
+check-gates:
+	$(CHECK_PYTHON) scripts/gate_list.py check --work $(GATE_BUILD)
+
+# The case ties the test enable of the core read-data gate low and puts
+# FRAMES_INCOMPLETE on the FRAMES_SENT gate.
+GATES_CASE = tests/cases/gate_list_bad
+
+check-gates-fault:
+	mkdir -p $(GATE_BUILD)/fault
+	if $(CHECK_PYTHON) scripts/gate_list.py check --work $(GATE_BUILD)/fault \
+	    --replace rtl/top/eoc_core_registers.sv=$(GATES_CASE)/eoc_core_registers.sv > $(GATE_BUILD)/fault.log 2>&1; then \
+	  echo "gate_list passed a gate with its test enable tied low and a gate missing"; exit 1; \
+	fi
+	cat $(GATE_BUILD)/fault.log
+	grep -q '^FAIL: gate list: eoc_top: u_core_registers.u_rdata_gate: test_enable comes from constant 0, not the scan_enable port of eoc_top$$' \
+	  $(GATE_BUILD)/fault.log
+	grep -q '^FAIL: gate list: eoc_top: the RTL has 46 gates and 1,824 gated flops, the gate list 47 and 1,824$$' $(GATE_BUILD)/fault.log
+
+.PHONY: gate-list check-gates check-gates-fault
