@@ -158,6 +158,8 @@ endmodule
 module eoc_config_relay_pair (
   input logic        clk,
   input logic        rst_n,
+  input logic        scan_enable,
+  input logic        return_enable,
   input logic        in_select,
   input logic [1:0]  in_write,        // per copy
   input logic [2:0]  in_target,
@@ -184,6 +186,8 @@ module eoc_config_relay_pair (
       ) u_relay (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_enable      (scan_enable),
+        .return_enable    (return_enable),
         .in_select        (in_select),
         .in_write         (in_write[c]),
         .in_target        (in_target),
@@ -237,6 +241,7 @@ endmodule
 module eoc_partition_regs_pair (
   input logic            clk_core,
   input logic            rst_core_n,
+  input logic            scan_enable,
   input logic            cfg_select,
   input logic [1:0]      cfg_write,   // per copy
   input logic [5:0]      cfg_address,
@@ -257,6 +262,7 @@ module eoc_partition_regs_pair (
     eoc_partition_regs u_regs (
       .clk_core        (clk_core),
       .rst_core_n      (rst_core_n),
+      .scan_enable     (scan_enable),
       .cfg_select      (cfg_select),
       .cfg_write       (cfg_write[c]),
       .cfg_address     (cfg_address),
@@ -302,6 +308,7 @@ endmodule
 module eoc_core_registers_pair (
   input logic       clk,
   input logic       rst_n,
+  input logic       scan_enable,
   input logic       request_select,
   input logic       request_core,
   input logic [1:0] request_write,   // per copy
@@ -317,6 +324,7 @@ module eoc_core_registers_pair (
     eoc_core_registers u_core_registers (
       .clk                (clk),
       .rst_n              (rst_n),
+      .scan_enable        (scan_enable),
       .request_select     (request_select),
       .request_core       (request_core),
       .request_write      (request_write[c]),
