@@ -15,11 +15,13 @@ SIGNOFF_CORES ?= 12
 # checkout); without it the run is compared with that file.
 SIGNOFF_FLAGS ?=
 
-.PHONY: help test bench lint signoff-function signoff-early signoff signoff-runs
+.PHONY: help test bench bench-gating bench-gating-fault lint signoff-function signoff-early signoff signoff-runs
 
 help:
 	@echo "make test        checks of every landing (the CI run)"
 	@echo "make bench       the testbench on the RTL, every run, with Verilator"
+	@echo "make bench-gating  the gated RTL in lockstep with release 1.0, resets and scan shift"
+	@echo "make check-gates the gate list against the RTL, test enables on scan_enable"
 	@echo "make formal      the SymbiYosys proofs"
 	@echo "make place       both levels through placement"
 	@echo "make signoff     every level to GDS, then signoff and the own scripts"
@@ -35,6 +37,34 @@ bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-bench/$$level; \
 	done
+
+# GATING BENCH
+# The gated RTL in lockstep with the RTL of release 1.0 on shared inputs:
+# traffic, register accesses, 4-cycle core and cfg resets, and a scan shift
+# in which every gate must follow clk_core.
+GATING_REFERENCE := 19817b4
+GATING_SEEDS ?= 1,2,3
+GATING_JOBS ?= 4
+
+bench-gating:
+	$(or $(PYTHON_EXE),python3) scripts/gating_bench.py --reference $(GATING_REFERENCE) --seeds $(GATING_SEEDS) \
+	  --jobs $(GATING_JOBS) --work $(BUILD)/gating_bench/pass
+
+# The case drops the write term from the counters' gate enables and ties the
+# read-data gate's test enable low.
+bench-gating-fault:
+	mkdir -p $(BUILD)/gating_bench
+	if $(or $(PYTHON_EXE),python3) scripts/gating_bench.py --reference $(GATING_REFERENCE) --seeds 1 --jobs $(GATING_JOBS) \
+	    --work $(BUILD)/gating_bench/fault \
+	    --replace rtl/partition/eoc_partition_regs.sv=tests/cases/gating_bench_bad/eoc_partition_regs.sv \
+	    > $(BUILD)/gating_bench/fault.log 2>&1; then \
+	  echo "the gating bench passed a lost counter write and a gate closed in scan shift"; exit 1; \
+	fi
+	grep '^seed 1: .*ERROR read response differs from the release 1.0 RTL' $(BUILD)/gating_bench/fault.log | head -1
+	grep -q '^seed 1: .*ERROR lockstep stopped at edge' $(BUILD)/gating_bench/fault.log
+	grep -q '^seed 1: .*u_partition0.u_regs.u_rdata_gate.u_gate_check: gated clock does not follow clk in scan shift$$' \
+	  $(BUILD)/gating_bench/fault.log
+	grep '^seed 1: .*ERROR 172 of 176 gates followed clk_core in scan shift$$' $(BUILD)/gating_bench/fault.log
 
 # SIGN-OFF GROUPS OF EVERY LANDING
 signoff-function:
@@ -53,7 +83,8 @@ signoff-early: early-inputs
 # Every target runs, so that one failure hides no other, and the count is
 # of the targets that ran.
 CI_TARGETS := signoff-function formal ci-flow signoff-early check-floorplan check-floorplan-fault \
-  check-clock-fault check-pins-fault check-antenna-fault check-eco-log-fault
+  check-clock-fault check-pins-fault check-antenna-fault check-eco-log-fault \
+  check-gates check-gates-fault bench-gating bench-gating-fault
 
 test:
 	@passed=""; failed=""; \
