@@ -37,28 +37,23 @@ module eoc_partition_bank_activity (
   // REGISTERS
   `BANK_LOADS(column_mask, u_regs.write_request && u_regs.cfg_address < 6'h10)
   `BANK_LOADS(event_count, 1'b1)
-  `BANK_LOADS(counter_records_written, 1'b1)
-  `BANK_USE(counter_records_written, u_regs.event_count[0] != 2'd0 || (u_regs.write_request && u_regs.cfg_address == 6'h10))
-  `BANK_LOADS(counter_records_dropped, 1'b1)
-  `BANK_USE(counter_records_dropped, u_regs.event_count[1] != 2'd0 || (u_regs.write_request && u_regs.cfg_address == 6'h11))
-  `BANK_LOADS(counter_rows_dropped, 1'b1)
-  `BANK_USE(counter_rows_dropped, u_regs.event_count[2] != 2'd0 || (u_regs.write_request && u_regs.cfg_address == 6'h12))
-  `BANK_LOADS(counter_frames, 1'b1)
-  `BANK_USE(counter_frames, u_regs.event_count[3] != 2'd0 || (u_regs.write_request && u_regs.cfg_address == 6'h13))
-  `BANK_LOADS(counter_frames_skipped, 1'b1)
-  `BANK_USE(counter_frames_skipped, u_regs.event_count[4] != 2'd0 || (u_regs.write_request && u_regs.cfg_address == 6'h14))
+  `BANK_LOADS(counter_records_written, u_regs.counter_load[0])
+  `BANK_LOADS(counter_records_dropped, u_regs.counter_load[1])
+  `BANK_LOADS(counter_rows_dropped, u_regs.counter_load[2])
+  `BANK_LOADS(counter_frames, u_regs.counter_load[3])
+  `BANK_LOADS(counter_frames_skipped, u_regs.counter_load[4])
   `BANK_LOADS(cfg_rdata, u_regs.read_request)
 
   // ROW INPUT
   `BANK_LOADS(pin_register, 1'b1)
   `BANK_USE(pin_register, u_row_input.row_valid)
-  `BANK_LOADS(held_beat, 1'b1)
-  `BANK_USE(held_beat, u_row_input.pin_valid && !u_row_input.pin_beat)
+  `BANK_LOADS(held_beat, u_row_input.beat0_load)
+  `BANK_LOADS(low_valid, 1'b1)
   `BANK_LOADS(frame_rows, 1'b1)
   `BANK_USE(frame_rows, u_row_input.mark_new || u_row_input.row_dropped)
 
   // ROW FIFO
-  `BANK_LOADS(slots, u_row_fifo.push)
+  `BANK_LOADS(slots, u_row_fifo.g_slot[0].slot_load)
   `BANK_LOADS(level, 1'b1)
 
   // EXTRACTOR
@@ -79,8 +74,8 @@ module eoc_partition_bank_activity (
   `BANK_LOADS(frame_counts, 1'b1)
   `BANK_USE(frame_counts, u_bank_pairs.mark_valid || u_bank_pairs.record_valid != 2'd0)
   `BANK_LOADS(frame_number, u_bank_pairs.mark_valid)
-  `BANK_LOADS(pair0_summary, u_bank_pairs.mark_valid && u_bank_pairs.pair_open && !u_bank_pairs.record_pair)
-  `BANK_LOADS(pair1_summary, u_bank_pairs.mark_valid && u_bank_pairs.pair_open && u_bank_pairs.record_pair)
+  `BANK_LOADS(pair0_summary, u_bank_pairs.summary_load[0])
+  `BANK_LOADS(pair1_summary, u_bank_pairs.summary_load[1])
   `BANK_LOADS(pair0_state, (u_bank_pairs.mark_valid && u_bank_pairs.pair_open && !u_bank_pairs.record_pair) || (u_bank_pairs.record_write[0] && !u_bank_pairs.record_pair) || (u_bank_pairs.drain_start && !u_bank_pairs.drain_pair) || (u_bank_pairs.drain_done && !u_bank_pairs.draining_pair))
   `BANK_LOADS(pair1_state, (u_bank_pairs.mark_valid && u_bank_pairs.pair_open && u_bank_pairs.record_pair) || (u_bank_pairs.record_write[0] && u_bank_pairs.record_pair) || (u_bank_pairs.drain_start && u_bank_pairs.drain_pair) || (u_bank_pairs.drain_done && u_bank_pairs.draining_pair))
 
@@ -101,10 +96,10 @@ module eoc_partition_bank_activity (
   `BANK_USE(read_pipeline, u_drain.issue || u_drain.token_valid != 3'd0)
   `BANK_LOADS(skid_valid, 1'b1)
   `BANK_LOADS(skid_slot0, (u_drain.push && u_drain.free_slot[0]) || u_drain.pop)
-  `BANK_LOADS(skid_slot1, (u_drain.push && u_drain.free_slot[1]) || u_drain.pop)
-  `BANK_LOADS(skid_slot2, (u_drain.push && u_drain.free_slot[2]) || u_drain.pop)
-  `BANK_LOADS(skid_slot3, (u_drain.push && u_drain.free_slot[3]) || u_drain.pop)
-  `BANK_LOADS(skid_slot4, u_drain.push && u_drain.free_slot[4])
+  `BANK_LOADS(skid_slot1, u_drain.slot_load[1])
+  `BANK_LOADS(skid_slot2, u_drain.slot_load[2])
+  `BANK_LOADS(skid_slot3, u_drain.slot_load[3])
+  `BANK_LOADS(skid_slot4, u_drain.slot_load[4])
 
 endmodule
 
@@ -128,14 +123,10 @@ module eoc_top_bank_activity (
   `BANK_USE(entry_stream2, u_merger.push_entry[2] || u_merger.pop_one[2] || u_merger.pop_two[2])
   `BANK_LOADS(entry_stream3, 1'b1)
   `BANK_USE(entry_stream3, u_merger.push_entry[3] || u_merger.pop_one[3] || u_merger.pop_two[3])
-  `BANK_LOADS(header_stream0, 1'b1)
-  `BANK_USE(header_stream0, u_merger.push_header[0] || (u_merger.align_go && u_merger.next_part[0]))
-  `BANK_LOADS(header_stream1, 1'b1)
-  `BANK_USE(header_stream1, u_merger.push_header[1] || (u_merger.align_go && u_merger.next_part[1]))
-  `BANK_LOADS(header_stream2, 1'b1)
-  `BANK_USE(header_stream2, u_merger.push_header[2] || (u_merger.align_go && u_merger.next_part[2]))
-  `BANK_LOADS(header_stream3, 1'b1)
-  `BANK_USE(header_stream3, u_merger.push_header[3] || (u_merger.align_go && u_merger.next_part[3]))
+  `BANK_LOADS(header_stream0, u_merger.header_load[0])
+  `BANK_LOADS(header_stream1, u_merger.header_load[1])
+  `BANK_LOADS(header_stream2, u_merger.header_load[2])
+  `BANK_LOADS(header_stream3, u_merger.header_load[3])
   `BANK_LOADS(merge_control, 1'b1)
   `BANK_LOADS(frame_active, u_merger.align_go || u_merger.trailer_go)
   `BANK_LOADS(taking_part, u_merger.align_go)
@@ -151,13 +142,11 @@ module eoc_top_bank_activity (
   `BANK_LOADS(beat_flags, 1'b1)
 
   // CORE REGISTERS
-  `BANK_LOADS(frames_sent, 1'b1)
-  `BANK_USE(frames_sent, u_core_registers.trailer_written || u_core_registers.clear_frames)
+  `BANK_LOADS(frames_sent, u_core_registers.frames_load)
   `BANK_LOADS(records_sent, 1'b1)
   `BANK_USE(records_sent, u_core_registers.records_written != 2'd0 || u_core_registers.clear_records)
-  `BANK_LOADS(frames_incomplete, 1'b1)
-  `BANK_USE(frames_incomplete, u_core_registers.incomplete_written || u_core_registers.clear_incomplete)
-  `BANK_LOADS(core_rdata, u_core_registers.selected && !u_core_registers.request_write)
+  `BANK_LOADS(frames_incomplete, u_core_registers.incomplete_load)
+  `BANK_LOADS(core_rdata, u_core_registers.rdata_load)
 
   // OUTPUT FIFO
   `BANK_LOADS(write_pointer, u_output_fifo.u_pointers.push)
@@ -172,14 +161,14 @@ module eoc_top_bank_activity (
   `BANK_USE(stage1, u_stream_output.in_valid)
   `BANK_LOADS(stage2, 1'b1)
   `BANK_USE(stage2, u_stream_output.stage1_valid_q)
-  `BANK_LOADS(buffer_entry0, u_stream_output.stage2_valid_q && u_stream_output.write_index_q[2:0] == 3'd0)
-  `BANK_LOADS(buffer_entry1, u_stream_output.stage2_valid_q && u_stream_output.write_index_q[2:0] == 3'd1)
-  `BANK_LOADS(buffer_entry2, u_stream_output.stage2_valid_q && u_stream_output.write_index_q[2:0] == 3'd2)
-  `BANK_LOADS(buffer_entry3, u_stream_output.stage2_valid_q && u_stream_output.write_index_q[2:0] == 3'd3)
-  `BANK_LOADS(buffer_entry4, u_stream_output.stage2_valid_q && u_stream_output.write_index_q[2:0] == 3'd4)
-  `BANK_LOADS(buffer_entry5, u_stream_output.stage2_valid_q && u_stream_output.write_index_q[2:0] == 3'd5)
-  `BANK_LOADS(buffer_entry6, u_stream_output.stage2_valid_q && u_stream_output.write_index_q[2:0] == 3'd6)
-  `BANK_LOADS(buffer_entry7, u_stream_output.stage2_valid_q && u_stream_output.write_index_q[2:0] == 3'd7)
+  `BANK_LOADS(buffer_entry0, u_stream_output.entry_load[0])
+  `BANK_LOADS(buffer_entry1, u_stream_output.entry_load[1])
+  `BANK_LOADS(buffer_entry2, u_stream_output.entry_load[2])
+  `BANK_LOADS(buffer_entry3, u_stream_output.entry_load[3])
+  `BANK_LOADS(buffer_entry4, u_stream_output.entry_load[4])
+  `BANK_LOADS(buffer_entry5, u_stream_output.entry_load[5])
+  `BANK_LOADS(buffer_entry6, u_stream_output.entry_load[6])
+  `BANK_LOADS(buffer_entry7, u_stream_output.entry_load[7])
   `BANK_LOADS(write_index, u_stream_output.stage2_valid_q)
   `BANK_LOADS(read_index, u_stream_output.pop)
   `BANK_LOADS(tvalid, u_stream_output.load)
@@ -195,9 +184,9 @@ module eoc_config_relay_bank_activity (
 
   `BANK_WINDOW(clk_core)
 
-  `BANK_LOADS(request, 1'b1)
-  `BANK_USE(request, eoc_config_relay.in_select || eoc_config_relay.out_select)
-  `BANK_LOADS(return_out, 1'b1)
+  `BANK_LOADS(request_valid, 1'b1)
+  `BANK_LOADS(request, eoc_config_relay.request_load)
+  `BANK_LOADS(return_out, eoc_config_relay.return_enable)
 
 endmodule
 
@@ -208,8 +197,8 @@ module eoc_record_relay_bank_activity (
 
   `BANK_WINDOW(clk_core)
 
-  `BANK_LOADS(out_data, eoc_record_relay.advance && (eoc_record_relay.skid_valid_q || eoc_record_relay.accept))
-  `BANK_LOADS(skid_data_q, !eoc_record_relay.advance && eoc_record_relay.accept)
+  `BANK_LOADS(out_data, eoc_record_relay.out_load)
+  `BANK_LOADS(skid_data_q, eoc_record_relay.skid_load)
   `BANK_LOADS(out_valid, eoc_record_relay.advance && !eoc_record_relay.skid_valid_q)
   `BANK_LOADS(skid_valid_q, (eoc_record_relay.advance && eoc_record_relay.skid_valid_q) || (!eoc_record_relay.advance && eoc_record_relay.accept))
 
