@@ -366,4 +366,25 @@ check-gates-fault:
 	  $(GATE_BUILD)/fault.log
 	grep -q '^FAIL: gate list: eoc_top: the RTL has 46 gates and 1,824 gated flops, the gate list 47 and 1,824$$' $(GATE_BUILD)/fault.log
 
-.PHONY: gate-list check-gates check-gates-fault
+# Each gated module whose registers match release 1.0's one for one is
+# proved equal to its form in that release, with the gate cell held open:
+# the load mux on each gate's enable must give the same next state.
+GATING_EQUIV_REFERENCE = 19817b4
+GATING_EQUIV_BUILD = $(CHECK_BUILD)/gating_equiv
+
+check-gating-equiv:
+	$(CHECK_PYTHON) scripts/gating_equiv.py --reference $(GATING_EQUIV_REFERENCE) --work $(GATING_EQUIV_BUILD)
+
+# The case loads the frame number only at a mark that finds its pair open.
+check-gating-equiv-fault:
+	mkdir -p $(GATING_EQUIV_BUILD)
+	if $(CHECK_PYTHON) scripts/gating_equiv.py --reference $(GATING_EQUIV_REFERENCE) --work $(GATING_EQUIV_BUILD)/fault \
+	    --replace rtl/partition/eoc_bank_pairs.sv=tests/cases/gating_equiv_bad/eoc_bank_pairs.sv \
+	    > $(GATING_EQUIV_BUILD)/fault.log 2>&1; then \
+	  echo "gating_equiv passed a frame number that misses marks of skipped frames"; exit 1; \
+	fi
+	cat $(GATING_EQUIV_BUILD)/fault.log
+	grep -q '^FAIL: gating equivalence: eoc_bank_pairs: unproven frame_number$$' $(GATING_EQUIV_BUILD)/fault.log
+	grep -q '^FAIL: gating equivalence: 1 of 9 modules differ from release 1.0: eoc_bank_pairs$$' $(GATING_EQUIV_BUILD)/fault.log
+
+.PHONY: gate-list check-gates check-gates-fault check-gating-equiv check-gating-equiv-fault
