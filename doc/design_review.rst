@@ -162,8 +162,9 @@ Clock gating plan
 The clock gating plan of release 1.1 (Specification, Power) was reviewed
 before any RTL or layout change, by working scan, reset, enable timing,
 pin windows and boundary hold through it with the plan's own figures. The
-plan carries the fixes below. Rows marked planned are covered once the
-gating is built; none of them is run yet.
+plan carries the fixes below. The gating is now in the RTL (Specification,
+Gate list), and the rows name the RTL checks that cover them. Rows or parts
+still marked planned need the gated layout or a run not yet made.
 
 .. list-table::
    :header-rows: 1
@@ -214,16 +215,20 @@ gating is built; none of them is run yet.
        clock edge. Registers without a reset value hold through a reset,
        gated or not. The plan says so, and recovery and removal are timed
        at the gated clock pins.
-     - Bench case with masks and counters written, a 4-cycle core reset in
-       mid-traffic and a read after release, and the same for a cfg reset
-       in each ``cfg_phase`` (planned).
+     - Gating bench (``make bench-gating``): masks and counters written, a
+       4-cycle core reset in mid-traffic and reads after release, the same
+       for a cfg reset in each ``cfg_phase``, all in lockstep with the RTL
+       of release 1.0. Recovery and removal at the gated clock pins
+       (planned).
    * - GR5
      - An enable formed from its own bank is launched behind its gate, so the
        whole gated branch comes off the enable path.
      - medium
      - The gate list marks such enables. Their gate drives the flops directly,
        or the term comes from a free register.
-     - Clock-gating setup check of those gates (planned).
+     - The gate list marks no enable that reads its own bank (Specification,
+       Gate list, checked by ``make check-gates``). Clock-gating setup check
+       of the gates (planned).
    * - GR6
      - Paths from free into gated registers lose hold, and paths from gated
        into free ones lose setup, by whatever delay a gated branch keeps.
@@ -239,7 +244,8 @@ gating is built; none of them is run yet.
      - medium
      - ``entry_q`` is left free. The rule is applied per gate after cloning, at
        the full-rate workload.
-     - ``scripts/bank_activity.py`` on a full-rate run at the record cap
+     - ``scripts/bank_activity.py`` on the gated RTL at the workload
+       (runs/bank_activity_gated.txt). A full-rate run at the record cap
        (planned).
    * - GR8, GT1
      - Shift reaches every flop through the test enable, but ``scan_enable`` is
@@ -249,7 +255,8 @@ gating is built; none of them is run yet.
      - Shift mode keeps ``scan_enable`` timed from the falling edge of the 50
        ns clock, with clock-gating checks at every gate. Chains keep each gated
        bank together.
-     - Shift-mode hold and clock-gating reports at the fast corner, and the
+     - Every gate follows ``clk_core`` in scan shift in the gating bench.
+       Shift-mode hold and clock-gating reports at the fast corner, and the
        chain flush (planned).
    * - GR9
      - The Timing section gave no top figures.
@@ -273,33 +280,40 @@ gating is built; none of them is run yet.
      - medium
      - Capture follows the functional enables. A check asserts that every test
        enable is driven by ``scan_enable``.
-     - Chain flush with every gate enable forced low, and a netlist check of
-       the test enables in CI (planned).
+     - ``make check-gates`` traces every test enable to ``scan_enable`` on
+       the RTL in CI, and fails on a kept case. Chain flush with every gate
+       enable forced low, and the same check on the netlist (planned).
    * - GT3
      - A gate enable from state outside the chains is unknown in capture.
      - low
      - ``cfg_phase`` is held high in scan mode, and no other enable cone
        reaches non-scan state.
-     - Capture simulation with free enables (planned).
+     - The gating bench checks ``cfg_phase`` high in scan capture. Capture
+       simulation with free enables (planned).
    * - GT6
      - Verilog counts 0 to X as a rising edge, so an unknown enable can look
        like a good reset.
      - medium
      - The wrapper's simulation model flags an unknown enable at a clock edge.
-     - Four-state run (planned).
+     - The wrapper's assertion ``a_enable_known``. Four-state run
+       (planned).
    * - GT7
      - A partial-strobe write through a whole-word gate, and a counter written
        or read in the cycle of its event, had no stated outcome.
      - medium
      - Banks with byte strobes or a reset value keep their load mux behind the
        gate, and the specification gives the outcome of each case.
-     - Directed bench cases (planned).
+     - Every bank keeps its load mux (``make check-gates``), and the gating
+       bench writes every counter while it counts in lockstep with release
+       1.0. Directed bench cases and the stated outcomes (planned).
    * - GT8
      - The configuration relays clear only on the core reset, so a read return
        in flight survives a cfg reset.
      - medium
      - Unchanged by gating. The relays' behaviour across a cfg reset is stated.
-     - Bench case with a cfg reset during an access (planned).
+     - Gating bench: cfg resets at random points of accesses, in lockstep
+       with release 1.0. The relays' behaviour is stated in Specification,
+       Gate list.
    * - GT9, GT10
      - Mutants that drop an enable term survive the workload, forcing an enable
        high is equivalent where the load mux stays, and a zero-delay netlist
@@ -308,11 +322,18 @@ gating is built; none of them is run yet.
      - Formal comparison of each gated module with its ungated form, a glitch-
        free property on the wrapper, and a cover point per enable term. The
        netlist run gives the gate's model a delay.
-     - SymbiYosys proofs and the mutant check of the gated RTL (planned).
+     - ``make check-gating-equiv`` proves nine of the eleven gated modules
+       equal to their release 1.0 form with the gate held open, the gating
+       bench compares every output of the level with release 1.0, and the
+       mutant check of the gated RTL passes (runs/clock_gating_rtl.rst).
+       The row input and configuration relay by proof, the glitch-free
+       property, a cover point per enable term and the netlist run
+       (planned).
    * - GT11
      - The tables listed banks, not gates, and some enables were not exact
        expressions.
      - low
      - The gate list gives one row per gate with its enable, reset value and
        load mux.
-     - Specification, Power (gate list with the RTL change).
+     - Specification, Gate list, generated from the RTL and checked by
+       ``make check-gates``.

@@ -191,7 +191,8 @@ The master runs on ``clk_core`` and uses ``cfg_phase`` as its clock enable: it
 changes its outputs and samples the slave's outputs only at edges that end a
 cycle in which ``cfg_phase`` is high. Its input and output budgets are 6.5 ns
 of the 14.4 ns ``clk_cfg`` period. ``cfg_phase`` is low while the
-configuration reset acts.
+configuration reset acts, and high throughout scan mode (release 1.1), where
+``clk_cfg`` runs at every edge.
 
 Port timing reference
 ---------------------

@@ -327,7 +327,7 @@ Synthesized size
 ~~~~~~~~~~~~~~~~
 
 The requirements estimate 14,000 cells for the partition and 10,000 for the
-top. The RTL synthesizes to 15,054 and 18,833 standard cells, 8% and 88%
+top. The RTL of release 1.0 synthesizes to 15,054 and 18,833 standard cells, 8% and 88%
 more (``make cell-counts``, table in runs/cell_counts_by_module.txt). The counts are taken from Yosys with ABC
 area mapping and the hierarchy kept, before scan insertion and repair, with
 the partition at ``ROW_FIFO_DEPTH`` 1 and the SRAMs counted apart.
@@ -366,6 +366,11 @@ Top module                          Cells  Flops  Share  Main contents
 Clock, resets, top level            42     5      0.2%   Synchronizers, divider, clock gate, glue
 Total                               18,833 3,316  100%
 =================================== ====== ====== ====== ====================================================
+
+The gated RTL of release 1.1 synthesizes to 15,998 and 19,655 cells with
+the same flops, most of the growth being load muxes of banks that loaded in
+every cycle before (runs/clock_gating_rtl.rst). The tables above are
+release 1.0's.
 
 In the partition the difference comes from storage of row width, and every
 such register is one the specification asks for:
@@ -428,8 +433,9 @@ Clock gating plan
 Release 1.1 gates the clock of register banks that load rarely. At the
 workload, sign-off reads 44.8 mW for the partition, of which 23.3 mW is
 the clock network and 18.2 mW the flops, and 45.6 mW for the top's own
-logic, of which 18.1 mW is clock and 20.3 mW flops (make_signoff_3). Today
-every register but the ``clk_cfg`` registers is clocked every cycle.
+logic, of which 18.1 mW is clock and 20.3 mW flops (make_signoff_3). In
+release 1.0 every register but the ``clk_cfg`` registers is clocked every
+cycle.
 
 We measured how often each bank loads in the workload run, with enable
 counters bound into the testbench (scripts/bank_activity.py, table in
@@ -494,8 +500,8 @@ with its test enable on ``scan_enable``:
   50 ns clock into every gate. In capture the gates follow their
   functional enables, and ``cfg_phase`` is held high in scan mode so that
   no enable depends on state outside the chains.
-- The gate list, one row per gate with its enable, reset value and load
-  mux, comes with the RTL change.
+- The gate list below gives one row per gate with its enable, reset value
+  and load mux.
 
 By flop-cycles, the partition saves (23.3 + 18.2) x 0.59 = 24.5 mW and the
 top (18.1 + 20.3) x 0.45 = 17.3 mW before the tree above the gates and the
@@ -510,6 +516,54 @@ gating plan).
 
 Gate list
 ^^^^^^^^^
+
+The RTL of release 1.1 places 32 gates in each partition copy and 47 in the
+top's own logic, listed below. Every one is ``eoc_clock_gate`` with its test
+enable on the level's ``scan_enable`` port. Every bank behind a gate has a
+reset value and keeps its load mux on the gate's own enable, so a gate
+changes no cycle's outputs and a bank held closed still clears on the
+asynchronous reset. The list is generated from a Yosys elaboration of the
+RTL, and ``make check-gates`` fails when the RTL and the list differ.
+
+The enables follow the plan's tables, with these refinements:
+
+- The record relays load on their exact terms, ``out_load`` and
+  ``skid_load``, because ``advance`` alone is true in most cycles.
+- The return stage of a configuration relay loads while the slave waits for
+  a core read (``return_wait``: state CORE_WAIT with a read). That spans
+  every edge at which the read's data can move through the relays. Between
+  reads the stage holds, and a cfg reset closes it, so a return in flight
+  stays where it is until the next read (GT8).
+- The request fields of a configuration relay load with ``in_select`` or
+  ``out_select``. After a reset they can keep the last request's fields
+  where release 1.0 took the cleared ones. Every reader uses them with a
+  select, which stays free.
+- The held beat 0 (``in_frame``, ``low_address``, ``low_bits`` and
+  ``low_flags``) loads only with beat 0. It is read only while ``low_valid``
+  is high, and ``low_valid`` stays free.
+- RECORDS_SENT stays free, as the plan's 96 flops imply. It loads in 0.72
+  of cycles at the workload.
+- No enable reads a register behind its own gate (column Own bank, GR5). The
+  merger's alignment term reads ``lower_q``, a free register compared from
+  ``header_q``.
+- The wide banks (the row FIFO slot, the extractor's row and the held beat
+  0) have one gate each in the RTL. Cloning them one level above their leaf
+  buffers is left to the clock-tree stage.
+
+``cfg_phase`` is held high in scan mode (``toggle_q || scan_mode``), because
+the request enable of the first configuration relay reads it through
+``request_select``. The ``clk_cfg`` gate of release 1.0
+(``u_clock_reset.u_cfg_clock_gate``, test enable on ``scan_mode``) is the
+divider and is not in the list. The wrapper asserts at every rising clock
+edge that its enable is 0 or 1 unless its test enable is high (GT6).
+
+The second table counts the flops of the elaborated RTL, before synthesis
+removes constant and unread bits. Synthesized, the levels keep 3,059 and
+3,316 flops and hold 32 and 48 ``sg13g2_slgcp_1`` cells, the top's divider
+included (runs/clock_gating_rtl.rst). At the workload every gate is open in
+at most 0.36 of cycles, and the gates stop 58.7% of the partition's
+flop-cycles and 45.2% of the top's (runs/bank_activity_gated.txt, counted
+in runs/clock_gating_rtl.rst).
 
 .. Generated by scripts/gate_list.py from a Yosys elaboration of the RTL (make gate-list).
 

@@ -212,6 +212,13 @@ groups, which the placement sweep and the critical bursts reach, and the
 rows-dropped count of a waiting end-of-frame mark, which the corner run's
 frame ends reach.
 
+On the gated RTL of release 1.1 the same runs catch 28 of 30 and 19 of 20
+at ``eoc_partition``, and 27 of 30 and 18 of 20 at ``eoc_top``. Coverage is
+100% of lines and 92.2% of branches at the partition, 99.8% and 93.4% at the
+top (runs/clock_gating_rtl.rst). Most branches left are the arms that hold
+a gated bank. A gated flop sees an edge only when its enable is high, so
+the RTL never takes that arm.
+
 Survivors
 ~~~~~~~~~
 
@@ -278,6 +285,113 @@ gives the same outputs when the write bit differs only while its select is
 low. Note that the connection of these units in ``eoc_top`` (the relay
 chain, and ``request`` ANDed with the low phase of ``cfg_phase``) is read
 from the RTL, not proved.
+
+Survivors of the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw on the gated RTL keeps the two SRAM read-enable survivors above and
+adds these:
+
+============================================ ================= ==================================== ======================================
+Mutant                                       Level             What changes                         Answer
+============================================ ================= ==================================== ======================================
+``rtl/partition/eoc_partition_regs.sv:92``,  both              A counter's gate and load mux open   The release 1.0 counter.
+an event term of ``counter_load`` stuck                        in every cycle, and the counter      ``make check-gating-equiv`` proves the
+at 1                                                           adds 0 without an event.             gated counters equal to it.
+``rtl/partition/eoc_partition_regs.sv:101``, ``eoc_partition`` Bit 20 of FRAMES_SKIPPED stuck at 0. None. No bench run reaches 2^20
+``counter`` bit 148 stuck at 0                                                                      skipped frames.
+``rtl/partition/eoc_row_input.sv:80``,       ``eoc_top``       The held beat 0 loads in every       The gating bench, whose strays turn
+``beat0_load`` stuck at 1, and               (control)         cycle, or in every cycle without     into rows under each mutant.
+``pin_valid`` stuck at 1 in it                                 beat 1.
+``rtl/top/eoc_merger.sv:278``, a constant    ``eoc_top``       Bit 14 of the second header slot is  Not answered.
+bit of ``header_next`` inverted                                set at an alignment that leaves the
+                                                               slot empty.
+============================================ ================= ==================================== ======================================
+
+Counter enable (first row). The mutant is the counter of release 1.0, which
+loads in every cycle. The equivalence check proves the gated counters equal
+to it register for register, so the mutant changes no output.
+
+Held beat 0 (third row). Under either mutant a beat 1 sent twice, or a lone
+beat 1 after an idle cycle that carries beat 0 and the row's address,
+becomes a row, where the partition must ignore it. The main bench sends
+neither stray and is locked. The gating bench sends both, and each mutant,
+applied to every partition by hand, stopped its lockstep at the first read
+of a counter (runs/clock_gating_rtl.rst). The sign-off's mutant check runs
+only the main bench, so both stay survivors there.
+
+Header slot (fourth row). The mutant comes from logic of release 1.0 that
+the gating left as it was; the new text of the merger only changed the
+draw. The slot is written before it becomes valid, and the order registers
+are compared again from valid headers before an alignment reads them, so we
+expect no port to change. No proof of this was made.
+
+Clock gating
+------------
+
+The gating bench (tb/eoc_gating_tb.sv, ``make bench-gating``) runs the gated
+``eoc_top`` beside the RTL of release 1.0 on the same inputs. The release
+RTL is taken from the release commit with every module renamed. Every
+output of the two is compared at each falling edge of ``clk_core`` in
+functional mode, from the first reset on, and the first difference fails
+the run. The stimulus is random: frames of rows with hits, stray beats and
+idle cycles, ``m_axis_tready`` at random, and register accesses of every
+kind from a master on ``cfg_phase``. The bench also runs the cases below and
+checks their reads itself.
+
+=========================== ======================================================
+Case                        Checks
+=========================== ======================================================
+Counter writes              Every counter written while it counts and read back
+                            later, so that a write dropped by a gate shows.
+Core reset in mid-traffic   Masks and counters written, a 4-cycle core reset in a
+                            frame, then every written mask reads FFFFFFFF and
+                            every counter 0 before the next frame, and SCRATCH
+                            keeps its value.
+cfg reset in each phase     A 4-cycle cfg reset whose pin falls in a cycle with
+                            ``cfg_phase`` low, then high. SCRATCH reads 0, the
+                            masks keep their values, RECORDS_WRITTEN does not
+                            fall, and ``cfg_phase`` stays low in the reset.
+Random resets               Twelve core, cfg or both resets of 4 cycles with
+                            accesses in flight.
+Scan                        ``cfg_phase`` high in capture, then 200 shift cycles
+                            in which every gate's output follows ``clk_core``.
+=========================== ======================================================
+
+A checker bound into every ``eoc_clock_gate`` fails when the gated clock is
+high while ``clk_core`` is low, or low at a rising edge in shift. It counts
+the shift edges that the gate passed with its enable low, which must be at
+least 16, and the functional edges that it held back, which must be at
+least one. The bench fails unless it binds 176 gates: 32 in each of the four
+partitions, the top's 47 and the ``clk_cfg`` divider, as the gate list gives
+(Specification, Gate list). ``make bench-gating-fault`` runs it on a copy of
+the partition registers whose counter gates lack the write term and whose
+read-data gate has its test enable tied low, and must see the lockstep stop
+at a counter read and those four gates stay closed in shift.
+
+``make check-gates`` elaborates both levels with Yosys. It fails unless every
+test enable comes from the level's ``scan_enable`` port, every gated clock
+drives only flops and at least 16 of them, every bank with a reset value
+loads through a mux on its gate's enable, and the gates and gated flops
+equal the gate list. ``make check-gates-fault`` must fail on a kept copy of
+the core registers with one test enable tied low and one gate removed.
+
+The proofs read the gate cell as an open gate (formal/sg13g2_slgcp_1_open.sv).
+Every gated bank loads through a mux on its gate's enable, which
+``make check-gates`` holds, so an open gate gives the same next state and
+the proofs keep one clock. They do not show that a gate opens when its bank
+must load. The lockstep of the gating bench stands for that.
+
+``make check-gating-equiv`` proves with Yosys (``equiv_make``,
+``equiv_induct`` over 4 cycles) that nine gated modules, with the gate cell
+held open, have the same next state as their form in release 1.0, register
+for register: the partition registers, row FIFO, extractor, bank pairs,
+drain, record relay (gated form), merger, stream output and core
+registers. The row input and the configuration relay are left out, because
+their held beat 0, request fields and return stage now hold in cycles in
+which release 1.0 loaded them. They match only at the ports of their level,
+which the gating bench compares. ``make check-gating-equiv-fault`` must fail
+on a kept bank pairs whose frame number misses the marks of skipped frames.
 
 Limits
 ------

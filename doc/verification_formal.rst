@@ -71,6 +71,12 @@ in, Assert What Goes Out) and Modelling Code and Helper Assertions.
   a cover shows that the copies do part. The core-side units are compared
   the same way, with the write bit free in each copy while the select is
   low.
+- The kit's clock-gate cell is read as an open gate
+  (formal/sg13g2_slgcp_1_open.sv), so every proof keeps one clock. Every
+  gated bank loads through a mux on its gate's enable (``make check-gates``),
+  so the open gate gives the same next state. Whether a gate opens in every
+  cycle in which its bank must load is shown by the gating bench and the
+  equivalence check instead (Verification, Clock gating).
 
 Apart from the 32-bit counters of ``eoc_partition_regs`` and
 ``eoc_core_registers``, every sum in the proofs is 16 bits wide or less, and

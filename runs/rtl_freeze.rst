@@ -56,3 +56,50 @@ Changes after the freeze
   found while the surviving mutants were explained (doc/verification.rst,
   Mutant check). The drain now takes the full pair. The bank-pair proofs
   pass without the register's own invariant.
+- Clock gating of release 1.1, by the clock gating plan (Specification,
+  Power) and its review (Design review, Clock gating plan). The gates and
+  their enables are listed in the specification (Gate list). Every change
+  keeps each gated bank's reset value and puts its load mux on the gate's
+  own enable, so no cycle's outputs change.
+
+  ======================== ==================================================
+  Module                   Change
+  ======================== ==================================================
+  ``eoc_clock_gate``       Asserts a known enable at each rising clock edge
+                           while the test enable is low (GT6).
+  ``eoc_partition``        ``scan_enable`` goes to every unit with a gate.
+  ``eoc_partition_regs``   One gate for each mask word, each counter, and
+                           ``cfg_rdata``. Counters load on their event or
+                           write.
+  ``eoc_row_input``        The held beat 0 loads only with beat 0, behind a
+                           gate. ``low_valid`` stays free.
+  ``eoc_row_fifo``         One gate for each slot.
+  ``eoc_extractor``        ``data`` and ``row`` behind one gate on
+                           ``head_pop``.
+  ``eoc_bank_pairs``       ``frame_number`` and each pair's summary behind
+                           their own gates.
+  ``eoc_drain``            Skid words 1 to 4 behind their own gates. Slot 0
+                           (``rec_data``) stays free.
+  ``eoc_clock_reset``      ``cfg_phase`` is held high in scan mode.
+  ``eoc_config_slave``     New output ``return_wait``.
+  ``eoc_config_relay``     Request fields behind a gate on ``in_select ||
+                           out_select``, the return stage behind a gate on
+                           ``return_wait``.
+  ``eoc_record_relay``     Parameter ``GATED``. Stages 1 to 3 put
+                           ``out_data`` and ``skid_data_q`` behind their own
+                           gates. Stage 0 stays free.
+  ``eoc_merger``           Each header queue behind its own gate.
+  ``eoc_stream_output``    Each buffer entry behind its own gate.
+  ``eoc_core_registers``   FRAMES_SENT, FRAMES_INCOMPLETE and the read data
+                           behind their own gates.
+  ``eoc_top``              ``scan_enable`` and ``return_wait`` to the units
+                           above.
+  ======================== ==================================================
+
+  No port of ``eoc_partition`` or ``eoc_top`` changes, nor their order.
+  The bench passes its twelve runs at both levels, the gated RTL matches
+  the RTL of release 1.0 output for output in the gating bench, and the
+  proofs pass (runs/clock_gating_rtl.rst). The partition synthesizes to
+  15,998 cells instead of 15,054 and the top to 19,655 instead of 18,833,
+  with the same flops. Neither outline is changed, and no layout of the
+  gated RTL exists yet.

@@ -49,7 +49,8 @@ partition_signoff_1.rst, partition_signoff_2.rst,
 partition_signoff_3.rst, top_routed_1.rst, top_routed_2.rst,
 make_signoff_1.rst, rtl_freeze.rst, top_routed_3.rst, make_signoff_2.rst,
 top_routed_4.rst (top_routed_4 to top_routed_6), make_signoff_3.rst,
-release_1.0.rst, top_routed_7.rst (top_routed_7a to 7f), make_signoff_4.rst. The ECO rows of
+release_1.0.rst, top_routed_7.rst (top_routed_7a to 7f), make_signoff_4.rst,
+clock_gating_rtl.rst (release 1.1's gating, synthesis and RTL checks only). The ECO rows of
 top_routed_4 and top_routed_5 are the ECO's own scaled extraction after
 the round named.
 runs/signoff.csv holds the figures of both sign-off runs of make_signoff_3,

@@ -228,7 +228,9 @@ module eoc_gating_tb;
 
   // ROWS
   // Frames of 512 rows, two beats a row, with idle cycles and stray beats now
-  // and then. A paused driver sends idle cycles only.
+  // and then. A paused driver sends idle cycles only. The strays are a lone
+  // beat 1 after an idle cycle that carries the row's address with beat 0,
+  // and a beat 1 sent twice, both of which the partitions must ignore.
   bit rows_on = 0;
   int density = 35;                              // percent of rows with hits
   int row_now = 0;
@@ -241,6 +243,17 @@ module eoc_gating_tb;
       row_beat[p] = 1'($urandom);
       row_address[p] = 9'($urandom);
       row_data[p] = {8{$urandom}};
+    end
+  endtask
+
+  task automatic drive_beat(int b, int row, logic [255:0] data[PARTITIONS]);
+    @(posedge clk_core);
+    #(input_delay);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      row_valid[p] = 1'b1;
+      row_beat[p] = 1'(b);
+      row_address[p] = 9'(row);
+      row_data[p] = data[p];
     end
   endtask
 
@@ -261,16 +274,16 @@ module eoc_gating_tb;
             beat[b][p] = ($urandom_range(99) < density) ? hits(($urandom_range(19) == 0) ? 9 : $urandom_range(2, 1))
                                                         : '0;
         if ($urandom_range(19) == 0) idle_cycle();
-        for (int b = 0; b < 2; b++) begin
-          @(posedge clk_core);
-          #(input_delay);
+        if ($urandom_range(29) == 0) begin
+          idle_cycle();
           for (int p = 0; p < PARTITIONS; p++) begin
-            row_valid[p] = 1'b1;
-            row_beat[p] = 1'(b);
+            row_beat[p] = 1'b0;
             row_address[p] = 9'(row);
-            row_data[p] = beat[b][p];
           end
+          drive_beat(1, row, beat[1]);
         end
+        for (int b = 0; b < 2; b++) drive_beat(b, row, beat[b]);
+        if ($urandom_range(29) == 0) drive_beat(1, row, beat[1]);
       end
   end
 

@@ -97,9 +97,13 @@ and IR sum pass.
   `rtl/top/eoc_config_slave.sv:128` (`request_write` inverted). None changes
   a port, and each has a proof that stands for it.
 - Not checked in the runs of release 1.0: the lock and DRC density.
-- Release 1.1 (clock gating) is planned and reviewed only
-  (doc/specification.rst, Power; doc/design_review.rst, Clock gating
-  plan). No RTL or layout of it exists yet.
+- Release 1.1 (clock gating) is in the RTL: 32 gates in each partition and
+  47 in the top's own logic (doc/specification.rst, Gate list;
+  runs/clock_gating_rtl.rst). The gated RTL passes the bench, matches
+  release 1.0 output for output in the gating bench, and is synthesized
+  only. No layout of it exists yet, so none of the review's timing, clock
+  tree, scan-chain or power rows is run (doc/design_review.rst, Clock
+  gating plan).
 
 ## Hand-off
 
@@ -142,6 +146,8 @@ and the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`, cells and SRAMs).
 | `make test` | The checks of every landing, run by `.ci/run` (about 20 minutes) |
 | `make bench` | The testbench on the RTL of both levels, through `signoff` |
 | `make formal` | The SymbiYosys proofs |
+| `make bench-gating` | The gated RTL in lockstep with release 1.0, with resets and scan shift |
+| `make check-gates` | The gate list against the RTL, every test enable on `scan_enable` |
 | `make place` | Both levels through placement |
 | `make handoff` | Both levels to GDS with the hand-off views, pin and budget tables in `build/flow/handoff/` (after `make check-clock`) |
 | `make views` | Copies the small text views of the hand-off into `views/` |
@@ -150,7 +156,8 @@ and the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`, cells and SRAMs).
 `make test` runs `signoff` for lock, design, bench, mutants and coverage at
 both levels, the proofs, the partition's flow through placement with its
 constraint, placement, macro and supply checks, the floorplan check and
-its failing case, and `signoff --early` at both levels.
+its failing case, `signoff --early` at both levels, and the gate list check
+and gating bench with their failing cases.
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage reruns when the content of its inputs changes.
