@@ -53,7 +53,9 @@ partition_signoff_3.rst, top_routed_1.rst, top_routed_2.rst,
 make_signoff_1.rst, rtl_freeze.rst, top_routed_3.rst, make_signoff_2.rst,
 top_routed_4.rst (top_routed_4 to top_routed_6), make_signoff_3.rst,
 release_1.0.rst, top_routed_7.rst (top_routed_7a to 7f), make_signoff_4.rst,
-top_routed_8.rst (top_routed_8a to 8f). The ECO rows of top_routed_4,
+top_routed_8.rst (top_routed_8a to 8f), clock_gating_rtl.rst (release
+1.1's gating, synthesis and RTL checks only), gated_partition_1.rst (the
+first gated partition layout, a probe). The ECO rows of top_routed_4,
 top_routed_5 and top_routed_8 are the ECO's own scaled extraction after
 its last round.
 runs/signoff.csv holds the figures of both sign-off runs of make_signoff_3,

@@ -337,3 +337,54 @@ check-eco-log-fault:
 	fi
 	cat $(CHECK_BUILD)/eco_log_fault.log
 	grep -q '^FAIL: .*: 4 SPEF lines did not attach (STA-1651)$$' $(CHECK_BUILD)/eco_log_fault.log
+
+# CLOCK GATES
+# The gate list in the specification is generated from a Yosys elaboration
+# of the RTL. The check elaborates again, traces every gate's test enable to
+# the level's scan_enable port and compares gates and gated flops with the
+# committed list.
+GATE_BUILD = $(CHECK_BUILD)/gate_list
+
+gate-list:
+	$(CHECK_PYTHON) scripts/gate_list.py write --work $(GATE_BUILD)
+
+check-gates:
+	$(CHECK_PYTHON) scripts/gate_list.py check --work $(GATE_BUILD)
+
+# The case ties the test enable of the core read-data gate low and puts
+# FRAMES_INCOMPLETE on the FRAMES_SENT gate.
+GATES_CASE = tests/cases/gate_list_bad
+
+check-gates-fault:
+	mkdir -p $(GATE_BUILD)/fault
+	if $(CHECK_PYTHON) scripts/gate_list.py check --work $(GATE_BUILD)/fault \
+	    --replace rtl/top/eoc_core_registers.sv=$(GATES_CASE)/eoc_core_registers.sv > $(GATE_BUILD)/fault.log 2>&1; then \
+	  echo "gate_list passed a gate with its test enable tied low and a gate missing"; exit 1; \
+	fi
+	cat $(GATE_BUILD)/fault.log
+	grep -q '^FAIL: gate list: eoc_top: u_core_registers.u_rdata_gate: test_enable comes from constant 0, not the scan_enable port of eoc_top$$' \
+	  $(GATE_BUILD)/fault.log
+	grep -q '^FAIL: gate list: eoc_top: the RTL has 46 gates and 1,824 gated flops, the gate list 47 and 1,824$$' $(GATE_BUILD)/fault.log
+
+# Each gated module whose registers match release 1.0's one for one is
+# proved equal to its form in that release, with the gate cell held open:
+# the load mux on each gate's enable must give the same next state.
+GATING_EQUIV_REFERENCE = 19817b4
+GATING_EQUIV_BUILD = $(CHECK_BUILD)/gating_equiv
+
+check-gating-equiv:
+	$(CHECK_PYTHON) scripts/gating_equiv.py --reference $(GATING_EQUIV_REFERENCE) --work $(GATING_EQUIV_BUILD)
+
+# The case loads the frame number only at a mark that finds its pair open.
+check-gating-equiv-fault:
+	mkdir -p $(GATING_EQUIV_BUILD)
+	if $(CHECK_PYTHON) scripts/gating_equiv.py --reference $(GATING_EQUIV_REFERENCE) --work $(GATING_EQUIV_BUILD)/fault \
+	    --replace rtl/partition/eoc_bank_pairs.sv=tests/cases/gating_equiv_bad/eoc_bank_pairs.sv \
+	    > $(GATING_EQUIV_BUILD)/fault.log 2>&1; then \
+	  echo "gating_equiv passed a frame number that misses marks of skipped frames"; exit 1; \
+	fi
+	cat $(GATING_EQUIV_BUILD)/fault.log
+	grep -q '^FAIL: gating equivalence: eoc_bank_pairs: unproven frame_number$$' $(GATING_EQUIV_BUILD)/fault.log
+	grep -q '^FAIL: gating equivalence: 1 of 9 modules differ from release 1.0: eoc_bank_pairs$$' $(GATING_EQUIV_BUILD)/fault.log
+
+.PHONY: gate-list check-gates check-gates-fault check-gating-equiv check-gating-equiv-fault

@@ -99,9 +99,20 @@ and IR sum pass.
   `rtl/top/eoc_config_slave.sv:128` (`request_write` inverted). None changes
   a port, and each has a proof that stands for it.
 - Not checked in the runs of release 1.0: the lock and DRC density.
-- Release 1.1 (clock gating) is planned and reviewed only
-  (doc/specification.rst, Power; doc/design_review.rst, Clock gating
-  plan). No RTL or layout of it exists yet.
+- Release 1.1 (clock gating) is in the RTL from the merge that follows
+  bd86d5b: 32 gates in each partition and 47 in the top's own logic
+  (doc/specification.rst, Gate list; runs/clock_gating_rtl.rst). The gated
+  RTL passes the bench and matches release 1.0 output for output in the
+  gating bench. One probe layout of the gated partition, not at the
+  pinned thread count, read 24.97 mW at the workload against 44.8 mW, but
+  missed setup by 0.091 ns and hold by 0.011 ns, and its flops sit 1.85 ns
+  behind the pin against the 1.10 to 1.40 ns of the clock plan, because
+  the tree stage does not yet balance the gates (runs/gated_partition_1.rst).
+  No layout of the gated top exists, views/ and every figure above belong
+  to the ungated design, and none of the review's timing, clock tree,
+  scan-chain or power rows of the gating plan is run (doc/design_review.rst,
+  Clock gating plan). Release 1.0.1 is to be cut from bd86d5b, the last
+  commit before the gated RTL.
 
 ## Hand-off
 
@@ -144,6 +155,8 @@ and the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`, cells and SRAMs).
 | `make test` | The checks of every landing, run by `.ci/run` (about 20 minutes) |
 | `make bench` | The testbench on the RTL of both levels, through `signoff` |
 | `make formal` | The SymbiYosys proofs |
+| `make bench-gating` | The gated RTL in lockstep with release 1.0, with resets and scan shift |
+| `make check-gates` | The gate list against the RTL, every test enable on `scan_enable` |
 | `make place` | Both levels through placement |
 | `make handoff` | Both levels to GDS with the hand-off views, pin and budget tables in `build/flow/handoff/` (after `make check-clock`) |
 | `make views` | Copies the small text views of the hand-off into `views/` |
@@ -152,7 +165,8 @@ and the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`, cells and SRAMs).
 `make test` runs `signoff` for lock, design, bench, mutants and coverage at
 both levels, the proofs, the partition's flow through placement with its
 constraint, placement, macro and supply checks, the floorplan check and
-its failing case, and `signoff --early` at both levels.
+its failing case, `signoff --early` at both levels, and the gate list check
+and gating bench with their failing cases.
 
 `build/` holds every result and may be a link to a folder elsewhere. A
 stage reruns when the content of its inputs changes.
