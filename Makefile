@@ -42,9 +42,15 @@ bench:
 # The gated RTL in lockstep with the RTL of release 1.0 on shared inputs:
 # traffic, register accesses, 4-cycle core and cfg resets, and a scan shift
 # in which every gate must follow clk_core.
-GATING_REFERENCE := 19817b4
+GATING_REFERENCE := tests/reference/release_1.0.patch
 GATING_SEEDS ?= 1,2,3
 GATING_JOBS ?= 4
+
+# Release 1.0's RTL is kept as the patch that restores it from rtl/, so that
+# the checks need no history of the repository. It must be written again
+# whenever rtl/ changes.
+reference-rtl:
+	$(or $(PYTHON_EXE),python3) scripts/reference_rtl.py --commit 19817b4 --out $(GATING_REFERENCE)
 
 bench-gating:
 	$(or $(PYTHON_EXE),python3) scripts/gating_bench.py --reference $(GATING_REFERENCE) --seeds $(GATING_SEEDS) \

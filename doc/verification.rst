@@ -331,7 +331,12 @@ Clock gating
 
 The gating bench (tb/eoc_gating_tb.sv, ``make bench-gating``) runs the gated
 ``eoc_top`` beside the RTL of release 1.0 on the same inputs. The release
-RTL is taken from the release commit with every module renamed. Every
+RTL is rebuilt from rtl/ with tests/reference/release_1.0.patch, which
+``make reference-rtl`` writes from the release commit, so that no check
+needs the repository's history, and every module is renamed. The
+equivalence check takes its ungated modules from the same patch. Where the
+patch no longer applies, both checks fail and name it (seen with a
+patch whose removed lines were altered). Every
 output of the two is compared at each falling edge of ``clk_core`` in
 functional mode, from the first reset on, and the first difference fails
 the run. The stimulus is random: frames of rows with hits, stray beats and

@@ -369,7 +369,7 @@ check-gates-fault:
 # Each gated module whose registers match release 1.0's one for one is
 # proved equal to its form in that release, with the gate cell held open:
 # the load mux on each gate's enable must give the same next state.
-GATING_EQUIV_REFERENCE = 19817b4
+GATING_EQUIV_REFERENCE = tests/reference/release_1.0.patch
 GATING_EQUIV_BUILD = $(CHECK_BUILD)/gating_equiv
 
 check-gating-equiv:

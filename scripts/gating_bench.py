@@ -7,6 +7,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import reference_rtl as reference
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELLS = os.path.join(KIT, "sg13g2_stdcell", "verilog")
@@ -37,19 +40,16 @@ def run(command, timeout, log, cwd=ROOT):
 
 
 # The RTL of the reference commit, every module renamed with _release.
-def reference_rtl(commit, folder):
-    listing = run(["git", "ls-tree", "-r", "--name-only", commit, "rtl/"], 60, os.path.join(folder, "ls-tree.log"))
-    files = [name for name in listing.stdout.split() if name.endswith(".sv")]
-    if listing.returncode or not files:
-        fail(f"no RTL at commit {commit}")
+def reference_rtl(patch, folder):
+    rtl = reference.rebuild(patch, os.path.join(folder, "tree"), fail)
+    files = sorted(os.path.join(top, name) for top, _, names in os.walk(rtl) for name in names if name.endswith(".sv"))
+    if not files:
+        fail(f"no RTL from {patch}")
     paths = []
     for name in files:
-        text = run(["git", "show", f"{commit}:{name}"], 60, os.path.join(folder, "show.log"))
-        if text.returncode:
-            fail(f"git show {commit}:{name} failed")
         path = os.path.join(folder, os.path.basename(name))
         with open(path, "w") as file:
-            file.write(re.sub(r"\b(eoc_[a-z0-9_]+)\b", r"\1_release", text.stdout))
+            file.write(re.sub(r"\b(eoc_[a-z0-9_]+)\b", r"\1_release", open(name).read()))
         paths.append(path)
     return paths
 
@@ -67,7 +67,7 @@ def expected_gates(copies):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "gating_bench"))
-    parser.add_argument("--reference", required=True, help="commit whose RTL the gated RTL must match")
+    parser.add_argument("--reference", default=reference.PATCH, help="patch that restores the ungated RTL")
     parser.add_argument("--seeds", default="1,2,3")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE")
@@ -125,7 +125,8 @@ def main():
             failed.append(seed)
     if failed:
         fail(f"seeds {', '.join(failed)} failed")
-    print(f"PASS: gating bench, seeds {args.seeds} against the RTL of {args.reference}, {gates} gates")
+    print(f"PASS: gating bench, seeds {args.seeds} against the RTL of {reference.commit_of(args.reference, fail)}, "
+          f"{gates} gates")
 
 
 if __name__ == "__main__":

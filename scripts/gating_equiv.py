@@ -5,6 +5,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import reference_rtl
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OPEN_GATE = os.path.join(ROOT, "formal", "sg13g2_slgcp_1_open.sv")
 GATE_WRAPPER = os.path.join(ROOT, "rtl", "lib", "eoc_clock_gate.sv")
@@ -33,16 +36,6 @@ def fail(message):
     sys.exit(1)
 
 
-def git_show(commit, path):
-    try:
-        shown = subprocess.run(["git", "show", f"{commit}:{path}"], cwd=ROOT, capture_output=True, text=True, timeout=60)
-    except (FileNotFoundError, subprocess.TimeoutExpired):
-        fail("git could not be run")
-    if shown.returncode:
-        fail(f"{path} not found at {commit}")
-    return shown.stdout
-
-
 # The gated module in functional mode: scan_enable becomes a constant 0, and a
 # relay takes the gated form of stages 1 to 3.
 def gated_text(module, text):
@@ -65,7 +58,7 @@ def prove(module, reference, gated_path, work):
     gold = os.path.join(folder, "gold.sv")
     gate = os.path.join(folder, "gate.sv")
     with open(gold, "w") as file:
-        file.write(re.sub(rf"\b{module}\b", "gold", git_show(reference, MODULES[module])))
+        file.write(re.sub(rf"\b{module}\b", "gold", open(os.path.join(reference, os.path.relpath(MODULES[module], "rtl"))).read()))
     with open(gate, "w") as file:
         file.write(gated_text(module, open(os.path.join(ROOT, gated_path)).read()))
     log = os.path.join(folder, "equiv.log")
@@ -99,7 +92,7 @@ def prove(module, reference, gated_path, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reference", required=True, help="commit of the ungated RTL")
+    parser.add_argument("--reference", default=reference_rtl.PATCH, help="patch that restores the ungated RTL")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "gating_equiv"))
     parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE")
     args = parser.parse_args()
@@ -114,11 +107,13 @@ def main():
         if not os.path.isfile(path):
             fail(f"{path} not found")
     work = os.path.abspath(args.work)
+    commit = reference_rtl.commit_of(args.reference, fail)
+    ungated = reference_rtl.rebuild(args.reference, os.path.join(work, "reference"), fail)
     failed = [module for module, path in MODULES.items()
-              if not prove(module, args.reference, replace.get(path, path), work)]
+              if not prove(module, ungated, replace.get(path, path), work)]
     if failed:
         fail(f"{len(failed)} of {len(MODULES)} modules differ from release 1.0: {', '.join(failed)}")
-    print(f"PASS: gating equivalence, {len(MODULES)} gated modules equal to their form at {args.reference}, "
+    print(f"PASS: gating equivalence, {len(MODULES)} gated modules equal to their form at {commit}, "
           f"register for register")
 
 
