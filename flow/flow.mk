@@ -15,7 +15,7 @@ report_timing = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_timin
   RUN_LOG_NAME_STEM=$(2)_timing REPORT_STAGE=$(2) REPORT_SDC=$(2).sdc
 
 FLOW_LIB_FILES := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/tracks.tcl flow/lib/place.tcl flow/lib/global_place.tcl
-CTS_FILES := flow/lib/clock.tcl flow/lib/cts_pre.tcl flow/lib/cts_post.tcl
+CTS_FILES := flow/lib/clock.tcl flow/lib/clock_gates.tcl flow/lib/cts_pre.tcl flow/lib/cts_post.tcl
 HANDOFF = $(FLOW_BUILD)/handoff
 PARTITION_RTL = $(sort $(wildcard $(FLOW_RTL)/lib/*.sv)) $(sort $(wildcard $(FLOW_RTL)/partition/*.sv))
 TOP_RTL = $(PARTITION_RTL) $(sort $(wildcard $(FLOW_RTL)/top/*.sv))
@@ -138,7 +138,7 @@ GRT_HOOK_eoc_top = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/eoc_top/clock_balance.tc
 # overflow) and with setup within 0.15 ns of being met at the slow corner.
 define backend
 $(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/place.done FORCE
-	@$(FLOW_STAMP) $$@ $$< $(CTS_FILES) $(wildcard flow/$(1)/latency.tcl flow/$(1)/clock_tree.tcl) constraints/$(1).func.sdc
+	@$(FLOW_STAMP) $$@ $$< $(CTS_FILES) $(wildcard flow/$(1)/cts_pre.tcl flow/$(1)/latency.tcl flow/$(1)/clock_tree.tcl) constraints/$(1).func.sdc
 
 $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash
 	$$(call orfs,$(1)) do-cts

@@ -1,4 +1,8 @@
 source $::env(FLOW_LIB)/clock.tcl
+source $::env(FLOW_LIB)/clock_gates.tcl
+
+# CLOCK GATES
+if {[info exists ::split_gates]} { hang_clock_gates }
 
 # SRAM CLOCK PINS
 # One buffer above the leaves first, so that the SRAMs lead their registers
@@ -11,6 +15,8 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+gated_and_free_arrival
+
 # INSERTION DELAY
 source $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/latency.tcl
 
@@ -20,6 +26,7 @@ if {[sram_lead] > 0.3} {
     estimate_parasitics -placement
 }
 puts [format "SRAMs lead their registers by %.3f ns at most" [sram_lead]]
+gated_and_free_arrival
 
 # TIMING REPAIR
 detailed_placement
