@@ -355,10 +355,43 @@ The plan of the specification, Clocking, is met as follows.
   that still has room under the fanout limit. They then lead the registers
   by about 0.1 ns, which helps their read paths and the hold of their
   inputs. A check moves them to a leaf net if the lead exceeds 0.3 ns.
+- The partition's clock gates (Specification, Gate list) are split before
+  the tree is built. Left to itself, the tree builder hangs every gate on
+  a macro tree of its own, builds a whole tree under each gate and then
+  delays the free registers to match, which put the registers 1.85 ns
+  behind the pin (runs/gated_partition_1.rst). Each gate's registers are
+  cut by location into leaf groups of at most eight, each behind an
+  ``sg13g2_buf_4``, and the gate is cloned once for every pair of leaf
+  buffers, so the 32 gates of the RTL become 153. While the tree is built,
+  a stand-in register at each gate's place is clocked in its stead.
+  Afterwards the gate takes the place of the buffer one level above the
+  leaf buffer of its stand-in, the stand-in is removed and any buffer left
+  without a load goes (``flow/lib/clock_gates.tcl``).
+- A gate and its leaf buffer take about 0.47 ns at the slow corner,
+  against about 0.23 ns for the two buffers of the free tree that they
+  stand for, so the gated registers come out about 0.18 ns after the free
+  ones at the placement estimate (runs/gated_partition_2.rst). Moving a
+  late gate further up the tree took its branch only a little earlier,
+  because the upper nets reach it over long wires, and it slowed the free
+  registers under those nets. It also gave the gate its clock up to 0.8 ns
+  before its registers, and the gating check of ``scan_enable`` missed by
+  0.43 ns after the ECO (gated_partition_2a). The gates therefore stay one
+  level above their leaf buffers. In gated_partition_2b the gated
+  registers came out 0.20 ns after the free ones at the slow corner.
+- The clones of the wide banks take their enable and test enable through
+  ``sg13g2_buf_4`` buffers of their own, one for every group of up to
+  eight clones. Left to repair, the nets went over the fanout limit and
+  were strung with ``sg13g2_buf_1`` cells across the block, which broke the
+  slew limit at the gates.
+- The stage logs the gated and free registers' arrivals. The SRAM clock
+  pins and the row input registers stay on the free tree (review finding
+  GR3), and a design without gates gets the tree of release 1.0.
 - The partition's insertion is padded at the root with buffers up to
-  1.4 ns if the tree comes out shorter. It came out at 1.44 ns on average
-  at the slow corner with the routed parasitics (1.30 to 1.52 ns), so no
-  buffer was added. The SRAM clock pins are at 1.36 to 1.38 ns.
+  1.4 ns if the tree comes out shorter. In release 1.0 it came out at
+  1.44 ns on average at the slow corner with the routed parasitics (1.30
+  to 1.52 ns), so no buffer was added. The SRAM clock pins are at 1.36 to
+  1.38 ns. In gated_partition_2b it came out at 1.59 ns, and no buffer was
+  added either.
 - At the top the tree builder's register tree was 22 buffers deep and
   spread the own registers over 0.60 ns after routing (top_routed_2). The
   latest sink there was a flop of the stream column behind a repeater that

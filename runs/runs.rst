@@ -43,6 +43,9 @@ make_signoff_4 (2da0d68)     eoc_top       sign-off  +0.346   0        +0.043   
 top_routed_8a, ECO           eoc_top       ECO       +0.025   n/a      +0.075    0         n/a   n/a
 top_routed_8d, ECO           eoc_top       ECO       +0.166   n/a      +0.066    0         n/a   n/a
 top_routed_8f, ECO           eoc_top       ECO       +0.240   n/a      +0.049    0         n/a   n/a
+gated_partition_1            eoc_partition sign-off  -0.091   n/a      -0.011    0         n/a   n/a
+gated_partition_2a, ECO      eoc_partition ECO       -0.486   n/a      n/a       0         n/a   n/a
+gated_partition_2b           eoc_partition sign-off  -0.042   -0.042   +0.031    0         n/a   363,573
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -55,7 +58,9 @@ top_routed_4.rst (top_routed_4 to top_routed_6), make_signoff_3.rst,
 release_1.0.rst, top_routed_7.rst (top_routed_7a to 7f), make_signoff_4.rst,
 top_routed_8.rst (top_routed_8a to 8f), clock_gating_rtl.rst (release
 1.1's gating, synthesis and RTL checks only), gated_partition_1.rst (the
-first gated partition layout, a probe). The ECO rows of top_routed_4,
+first gated partition layout, a probe), gated_partition_2.rst (the tree
+stage's handling of the gates, gated_partition_2a and 2b, probes at 4
+threads). The ECO rows of top_routed_4,
 top_routed_5 and top_routed_8 are the ECO's own scaled extraction after
 its last round.
 runs/signoff.csv holds the figures of both sign-off runs of make_signoff_3,

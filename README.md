@@ -107,7 +107,14 @@ and IR sum pass.
   pinned thread count, read 24.97 mW at the workload against 44.8 mW, but
   missed setup by 0.091 ns and hold by 0.011 ns, and its flops sit 1.85 ns
   behind the pin against the 1.10 to 1.40 ns of the clock plan, because
-  the tree stage does not yet balance the gates (runs/gated_partition_1.rst).
+  the tree stage did not balance the gates (runs/gated_partition_1.rst).
+  The tree stage now splits each gate into clones one level above their
+  leaf buffers. The next probe read 22.68 mW, hold met at every corner and
+  the flops' mean 1.37 ns behind the pin as the top drives it, but missed
+  setup by 0.042 ns on the pick logic, port skew (0.81 ns against 0.5 ns)
+  and clock slew (181 ps against 150 ps at the typical corner), because the
+  gated registers come 0.20 ns after the free ones and the frame summaries'
+  spread leaf groups up to 0.8 ns (runs/gated_partition_2.rst).
   No layout of the gated top exists, views/ and every figure above belong
   to the ungated design, and none of the review's timing, clock tree,
   scan-chain or power rows of the gating plan is run (doc/design_review.rst,
