@@ -25,19 +25,23 @@ bring the ``clk_cfg`` registers to the mean of the ``clk_core`` registers
 Every register and SRAM clock pin of both levels is balanced to one
 insertion delay from the ``clk_core`` pin, so the chip drives one clock pin.
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The windows, and the arrivals that ``make check-clock``
-measured in run make_signoff_3 (flow's nominal SPEF):
+(1.32 V, -40 C). The table gives the windows and the arrivals that
+``make check-clock`` measured on the hand-off SPEF of each corner in run
+make_signoff_5, the clean run of the flow that release 1.0.1 is to come
+from. The fast windows
+were 1.28 to 1.64 ns and 0.77 to 0.91 ns in release 1.0 (Specification,
+Clocking).
 
 ================================== ============== ============== ==============
 Figure (ns from the clk_core pin)  Slow           Typical        Fast
 ================================== ============== ============== ==============
 Insertion window, every sink       2.65 to 3.25   1.77 to 2.22   1.19 to 1.55
-Every sink, measured               2.686 to 3.042 1.810 to 2.071 1.286 to 1.501
-Skew over all sinks                0.356          0.261          0.215
+Every sink, measured               2.775 to 3.197 1.826 to 2.076 1.287 to 1.438
+Skew over all sinks                0.423          0.250          0.151
 Partition clock pin window         1.55 to 1.75   1.05 to 1.21   0.68 to 0.82
-Partition clock pins, measured     1.567 to 1.661 1.075 to 1.141 0.788 to 0.838
-Top's own ``clk_core`` registers   2.807 to 2.982 1.855 to 1.995 1.317 to 1.432
-``clk_cfg`` registers              2.991 to 3.003 1.889 to 1.899 1.286 to 1.297
+Partition clock pins, measured     1.645 to 1.674 1.091 to 1.110 0.765 to 0.777
+Top's own ``clk_core`` registers   3.000 to 3.197 1.929 to 2.076 1.328 to 1.438
+``clk_cfg`` registers              3.097 to 3.110 1.930 to 1.941 1.303 to 1.313
 ================================== ============== ============== ==============
 
 Every port budget counts from the mean clock arrival at the registers of the

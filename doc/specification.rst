@@ -742,7 +742,10 @@ partition's constraints moved with the window's middle. That changes no
 slack and no budget, since both ends of every path and the ports'
 reference pins carry it alike, and the flow's sessions with both corners
 loaded take the slow figure, so the partition's layout and timing views
-are unchanged by it.
+are unchanged by it. In make_signoff_5, on the hand-off SPEF of each
+corner, the pins came at 1.645 to 1.674 ns slow and 0.765 to 0.777 ns
+fast, every sink at 2.775 to 3.197 ns and 1.287 to 1.438 ns, and the skew
+over all sinks at most 0.423 ns.
 
 - ``clk_cfg`` comes from a clock gate with test enable on ``clk_core``,
   opened every second cycle by a toggle register and held open in scan mode,

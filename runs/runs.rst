@@ -43,6 +43,8 @@ make_signoff_4 (2da0d68)     eoc_top       sign-off  +0.346   0        +0.043   
 top_routed_8a, ECO           eoc_top       ECO       +0.025   n/a      +0.075    0         n/a   n/a
 top_routed_8d, ECO           eoc_top       ECO       +0.166   n/a      +0.066    0         n/a   n/a
 top_routed_8f, ECO           eoc_top       ECO       +0.240   n/a      +0.049    0         n/a   n/a
+make_signoff_5 (bd86d5b)     eoc_partition sign-off  +0.075   0        +0.033    0         0     363,834
+make_signoff_5 (bd86d5b)     eoc_top       sign-off  +0.240   0        +0.049    0         0     413,932
 gated_partition_1            eoc_partition sign-off  -0.091   n/a      -0.011    0         n/a   n/a
 gated_partition_2a, ECO      eoc_partition ECO       -0.486   n/a      n/a       0         n/a   n/a
 gated_partition_2b           eoc_partition sign-off  -0.042   -0.042   +0.031    0         n/a   363,573
@@ -56,7 +58,7 @@ partition_signoff_3.rst, top_routed_1.rst, top_routed_2.rst,
 make_signoff_1.rst, rtl_freeze.rst, top_routed_3.rst, make_signoff_2.rst,
 top_routed_4.rst (top_routed_4 to top_routed_6), make_signoff_3.rst,
 release_1.0.rst, top_routed_7.rst (top_routed_7a to 7f), make_signoff_4.rst,
-top_routed_8.rst (top_routed_8a to 8f), clock_gating_rtl.rst (release
+top_routed_8.rst (top_routed_8a to 8f), make_signoff_5.rst, clock_gating_rtl.rst (release
 1.1's gating, synthesis and RTL checks only), gated_partition_1.rst (the
 first gated partition layout, a probe), gated_partition_2.rst (the tree
 stage's handling of the gates, gated_partition_2a and 2b, probes at 4

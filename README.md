@@ -25,11 +25,15 @@ runs a stricter antenna check on both GDS, trims the top's clock on its
 own extraction and extracts its ECO cleanly, and the partitions' fast pin
 window is centred on the parasitics that sign-off reads
 (doc/specification.rst, Clocking; runs/top_routed_7.rst,
-runs/top_routed_8.rst). On the working build of that flow every clock
-figure meets its window and limit, and views/ holds its views. Release
-1.0.1 is to come from one clean `make signoff` of it; until it is recorded
-in runs/releases.rst, release 1.0 is the signed-off design and its figures
-below stand.
+runs/top_routed_8.rst). A clean `make signoff` of that flow at bd86d5b,
+beside the locked files (runs/make_signoff_5.rst), gave SIGNOFF PASS for
+`eoc_partition`, and for `eoc_top` every check but one item of
+`electrical`: the two-port SRAM pin `B_DOUT[16]` drives 64.36 fF against
+its 64 fF limit at the slow corner. The stricter antenna check found two
+gates of the top over its rule. Release 1.0.1 is not cut; until it is
+recorded in runs/releases.rst, release 1.0 is the signed-off design and its
+figures below stand. Since bd86d5b, main carries the clock gating RTL of
+release 1.1 (Open items).
 
 ## Targets and results
 
@@ -78,15 +82,20 @@ and IR sum pass.
   1.0's top GDS (the partition's is clean), seven of them at buffers that
   the ECO put at partition outputs without a diode (doc/signoff_checks.rst).
   On the working build of top_routed_7f both GDS pass it.
-- Release 1.0.1 is not cut. The clean `make signoff` of 2da0d68, beside
-  the locked files (runs/make_signoff_4.rst), passed every sign-off check
-  of timing, DRC, LVS, IR and mutants at both levels (top setup +0.346 ns,
-  hold +0.043 ns), with `lock` compared. It failed `rebuilt`, because
-  views/ still held release 1.0's views and a parser fault (fixed since)
-  left the budget tables unwritten, and check-clock by 8 ps at
-  `u_partition3`. Every repair round of that run's top ECO read the
-  capacitance 27% high at the slow corner and nominal at the fast one,
-  because `adjust_rc` kept its factor across extractions; fixed since
+- Release 1.0.1 is not cut. In make_signoff_5 (bd86d5b) the top failed
+  `electrical`: `u_output_fifo/u_sram_word0/u_macro/B_DOUT[16]` at 64.36 fF
+  against 64 fF at the slow corner, func and shift (listed in
+  `signoff/pending`). The top's ECO reports
+  capacitance and does not fail on it, and its own extraction read no miss.
+  The stricter antenna deck found two gates of the top at a cumulative
+  ratio of 251.5 against 200, at (2717.69, 98.44) and (2717.69, 100.46) um,
+  first over on Metal5; their net is not traced yet. Every other check of
+  both levels passed there, with `lock` compared and `rebuilt` passing,
+  and the clock table met every window. Earlier, the
+  clean run of 2da0d68 (runs/make_signoff_4.rst) failed `rebuilt` and
+  check-clock, and every repair round of its top ECO read the capacitance
+  27% high at the slow corner and nominal at the fast one, because
+  `adjust_rc` kept its factor across extractions; fixed since
   (runs/top_routed_8.rst).
 - The output FIFO's read registers are not at their SRAMs' pins (review
   finding DR6): moved there, the top no longer routed (runs/top_routed_7.rst).
