@@ -106,7 +106,13 @@ and IR sum pass.
   0); at `eoc_top` `rtl/lib/eoc_sram_1p.sv:12` (`A_REN` of pair 1, lane 0 of
   `u_partition0` held high) and the control mutant
   `rtl/top/eoc_config_slave.sv:128` (`request_write` inverted). None changes
-  a port, and each has a proof that stands for it.
+  a port, and each has a proof that stands for it. On the gated RTL of
+  main the draw keeps further survivors, listed with their reasons in
+  doc/verification.rst (Survivors of the gated RTL): bit 20 of
+  FRAMES_SKIPPED stuck at 0 (no run reaches it), a bit of the merger's
+  `header_next` (not answered), two held-beat control mutants that only the
+  gating bench catches, and a counter enable held high, which the
+  equivalence check proves equal to release 1.0.
 - Not checked in the runs of release 1.0: the lock and DRC density.
 - Release 1.1 (clock gating) is in the RTL from the merge that follows
   bd86d5b: 32 gates in each partition and 47 in the top's own logic
