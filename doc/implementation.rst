@@ -719,18 +719,21 @@ with these differences.
   times both corners with the tap at its own size or smaller, and with no
   pad, one pad of ``sg13g2_buf_16``, ``_8`` or ``_4``, or two of
   ``sg13g2_buf_16`` behind the tap. The last pad stands beside the tap or
-  30 to 300 um from it towards the middle of the core. A pad alone adds
-  about 0.09 ns at the slow corner and 0.04 ns at the fast one, a ratio
-  below the trunk's 0.455, while its wire out and back adds about
-  0.26 ps/um and 0.21 ps/um, near the windows' ratio of 0.5. With pads
-  only, pins stayed 1 to 8 ps inside a window (top_routed_7f,
-  top_routed_8b). The trim keeps the choice with the largest worse margin
-  to the pin's two windows. The own registers get ``sg13g2_buf_16`` pads
-  behind the register root's pad, one at a time while each widens their
-  margin to the sinks' insertion windows. The new nets are estimated
-  from placement one by one, so the trim reads their wire. Unestimated,
-  the routed pads came 5 to 11 ps later than the trim had read them
-  (top_routed_8a). Only the nets between a tap, its pads and the pin
+  30 to 90 um from it towards the middle of the core. A pad alone adds
+  about 0.09 ns at the slow corner and 0.04 ns at the fast one. With pads
+  only, pins stayed 1 to 8 ps inside the fast windows of that time
+  (top_routed_7f, top_routed_8b). A pad 214 um out routed to about
+  0.11 ps/um at the slow corner and 0.06 ps/um at the fast one, no better
+  a ratio than a pad's (top_routed_8c). The trim keeps the choice with the
+  largest worse margin to the pin's two windows. The own registers get
+  ``sg13g2_buf_16`` pads behind the register root's pad, one at a time
+  while each widens their margin to the sinks' insertion windows. The new
+  nets are estimated from placement one by one, so the trim reads their
+  wire. Unestimated, ``u_partition3``'s pad beside its tap routed 9 to
+  11 ps later than the trim had read it (make_signoff_4, top_routed_8a).
+  Estimated with Metal5's figures, pads 60 and 90 um out read within 5 ps
+  of their routes on one layout (top_routed_8c), and pads 90 um out behind
+  ``sg13g2_buf_4`` taps 19 and 22 ps off on another (top_routed_8d). Only the nets between a tap, its pads and the pin
   change, so every other net keeps its extracted parasitics, and the
   pins' arrivals are reported at both corners before the repair and after
   each round.

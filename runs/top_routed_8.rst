@@ -93,7 +93,10 @@ Pin                       8c trim            8c after round 1   8d trim         
   The pads at 180 and 210 um routed 23 and 43 ps earlier at the slow
   corner than estimated, and ``u_partition0`` fell under the fast window.
   A probe with Metal5's figures still read the 210 um pad 24 ps late,
-  and the pads at 60 and 90 um within 5 ps.
+  and the pads at 60 and 90 um within 5 ps. The same probe read
+  ``u_partition0`` at 1.645 / 0.751 ns with its pad beside the tap, so
+  the 214 um out and back that routed at 1.670 / 0.763 ns added about
+  0.11 ps/um at the slow corner and 0.06 ps/um at the fast one.
 - top_routed_8d trimmed the same database with Metal5's figures and pads
   at most 90 um out. Both west pins took a tap of ``sg13g2_buf_4`` and a
   pad of ``sg13g2_buf_8`` 90 um out. They routed 22 ps earlier and 19 ps

@@ -13,8 +13,8 @@
 # A pad adds about 0.09 ns at the slow corner and 0.04 ns at the fast one.
 # The last pad can stand up to 90 um from its tap, in steps of 30 um, for a
 # few ps more. The new nets are estimated from placement one by one, so the
-# trim sees their wire. Left unestimated, the routed pads came 5 to 11 ps
-# later than the trim had read them (top_routed_8a).
+# trim sees their wire. Left unestimated, u_partition3's pad routed 9 to
+# 11 ps later than the trim had read it (make_signoff_4, top_routed_8a).
 #
 # Only the nets between a tap, its pads and the pin change. Their wires
 # are destroyed, so that they are estimated until the ECO routes them, and
@@ -24,9 +24,10 @@
 # wires run along the band, with each corner's capacitance scaled as in the
 # extraction. With the platform's clock wire figures, four times Metal5's
 # resistance, a pad 210 um out read 0.043 ns later at the slow corner than
-# it routed. With Metal5's, pads up to 90 um out read within 5 ps of their
-# routes, and one 210 um out still 24 ps late (top_routed_8c), so no pad
-# stands further out than 90 um.
+# it routed. With Metal5's, pads 60 and 90 um out read within 5 ps of their
+# routes and one 210 um out still 24 ps late (top_routed_8c), so no pad
+# stands further out than 90 um. Behind sg13g2_buf_4 taps, pads 90 um out
+# still routed 19 and 22 ps off (top_routed_8d).
 foreach {corner factor} {slow 1.12 fast 0.88} {
     set_wire_rc -clock -corner $corner -resistance 6.84051E-04 -capacitance [expr {8.57431E-05 * $factor}]
 }

@@ -202,3 +202,18 @@ proc pad_latency {net loads measure target {master sg13g2_buf_2}} {
     }
     puts [format "%d buffers ahead of %s, now %.3f ns against %.3f ns" $count [$net getName] $now $target]
 }
+
+# Items are {x y object}. They are cut into count groups of near-equal
+# size, each time across the longer side of their bounding box.
+proc groups_by_location {items count} {
+    if {$count <= 1} { return [list $items] }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set items [lsort -real -index $axis $items]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $items] * double($first) / $count))}]
+    return [concat [groups_by_location [lrange $items 0 [expr {$cut - 1}]] $first] \
+        [groups_by_location [lrange $items $cut end] [expr {$count - $first}]]]
+}

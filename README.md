@@ -129,7 +129,8 @@ and IR sum pass.
   setup by 0.042 ns on the pick logic, port skew (0.81 ns against 0.5 ns)
   and clock slew (181 ps against 150 ps at the typical corner), because the
   gated registers come 0.20 ns after the free ones and the frame summaries'
-  spread leaf groups up to 0.8 ns (runs/gated_partition_2.rst).
+  spread leaf groups up to 0.8 ns (runs/gated_partition_2.rst). These
+  three misses are rows of `signoff/pending`.
   No layout of the gated top exists, views/ and every figure above belong
   to the ungated design, and none of the review's timing, clock tree,
   scan-chain or power rows of the gating plan is run (doc/design_review.rst,
