@@ -27,6 +27,38 @@ proc groups_of_size {items size} {
     return [groups_by_location $items [expr {([llength $items] + $size - 1) / $size}]]
 }
 
+# SPAN LIMIT
+# Groups cut by count alone spread over the bank: in gated_partition_2b a
+# clone of the frame summaries stood 280 um from one of its two leaf
+# buffers, and its registers came out 2.1 ns behind the pin. A group that
+# spans more than the limit in x or y is halved by location until it does
+# not. Leaf groups take the tree builder's own cluster diameter (50 um);
+# the leaf buffers under one clone take twice that.
+set ::gate_leaf_span 50.0
+set ::gate_clone_span 100.0
+
+proc span_of {items} {
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc split_by_span {items limit} {
+    if {[llength $items] <= 1 || [span_of $items] <= $limit} { return [list $items] }
+    set groups {}
+    foreach half [groups_by_location $items 2] { lappend groups {*}[split_by_span $half $limit] }
+    return $groups
+}
+
+# Groups of at most size items, each within span um in x and y.
+proc groups_within {items size span} {
+    set limit [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set groups {}
+    foreach group [groups_of_size $items $size] { lappend groups {*}[split_by_span $group $limit] }
+    return $groups
+}
+
 proc group_centre {group} {
     return [list [expr {round([mean_of [lmap item $group { lindex $item 0 }]])}] \
         [expr {round([mean_of [lmap item $group { lindex $item 1 }]])}]]
@@ -58,8 +90,9 @@ proc split_clock_gates {} {
         set output [[$gate findITerm GCLK] getNet]
         if {$output eq "NULL"} { error "[$gate getName] drives nothing" }
         set registers [lmap iterm [loads_of $output] { list {*}[pin_location $iterm] $iterm }]
-        set leaves [groups_of_size $registers 8]
-        set clones [groups_of_size [lmap leaf $leaves { list {*}[group_centre $leaf] $leaf }] $::gate_leaves]
+        set leaves [groups_within $registers 8 $::gate_leaf_span]
+        set clones [groups_within [lmap leaf $leaves { list {*}[group_centre $leaf] $leaf }] $::gate_leaves \
+            $::gate_clone_span]
         set number 0
         set made {}
         foreach clone $clones {
