@@ -32,10 +32,12 @@ proc groups_of_size {items size} {
 # clone of the frame summaries stood 280 um from one of its two leaf
 # buffers, and its registers came out 2.1 ns behind the pin. A group that
 # spans more than the limit in x or y is halved by location until it does
-# not. Leaf groups take the tree builder's own cluster diameter (50 um);
-# the leaf buffers under one clone take twice that.
-set ::gate_leaf_span 50.0
-set ::gate_clone_span 100.0
+# not. Leaf groups stay within 100 um and the leaf buffers under one clone
+# within 200 um. At the tree builder's own cluster diameter (50 um) and
+# 100 um, the partition got 325 gates and 792 leaf buffers, against 193
+# and 495 here and 153 and 411 without a limit.
+set ::gate_leaf_span 100.0
+set ::gate_clone_span 200.0
 
 proc span_of {items} {
     set xs [lmap item $items { lindex $item 0 }]
@@ -174,25 +176,42 @@ proc prune_clock_buffer {inst} {
 # Each gate goes to the net that drives the buffer one level above the leaf
 # buffer of its stand-in, so that it stands where that buffer stands. Where
 # that net has no room under the fanout limit of 8, the gate goes one level
-# higher.
+# higher, else one level lower, else onto the leaf net in its stand-in's
+# place. Climbing further put 112 of 325 gates on the partition's clock
+# port in a probe, and every register came out 2.5 ns later.
+proc net_levels_above {net count} {
+    set nets [list $net]
+    for {set level 1} {$level <= $count} {incr level} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![is_buffer $driver]} break
+        set net [[$driver findITerm A] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
 proc hang_clock_gates {} {
     set block [ord::get_db_block]
     foreach {name standin_name} $::split_gates {
         set gate [$block findInst $name]
         set standin [$block findInst $standin_name]
         set leaf_net [[$standin findITerm CLK] getNet]
-        set net $leaf_net
-        set levels 0
-        while {$levels < 2 || [llength [loads_of $net]] >= 8} {
-            set driver [driver_inst $net]
-            if {$driver eq "NULL" || ![is_buffer $driver]} break
-            set net [[$driver findITerm A] getNet]
-            incr levels
-        }
-        [$gate findITerm CLK] connect $net
+        set nets [net_levels_above $leaf_net 3]
         set leaf [driver_inst $leaf_net]
         odb::dbInst_destroy $standin
-        prune_clock_buffer $leaf
+        set chosen {}
+        foreach level {2 3 1 0} {
+            if {$level >= [llength $nets]} continue
+            set net [lindex $nets $level]
+            if {[llength [loads_of $net]] < 8} {
+                set chosen [list $net $level]
+                break
+            }
+        }
+        if {![llength $chosen]} { error "no net with room for $name near [$leaf_net getName]" }
+        lassign $chosen net levels
+        [$gate findITerm CLK] connect $net
+        if {$levels > 0} { prune_clock_buffer $leaf }
         puts [format "%s on %s, %d levels above its stand-in" $name [$net getName] $levels]
     }
 }
