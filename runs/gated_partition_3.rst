@@ -1,0 +1,74 @@
+Gated partition: span limits under the clock gates
+==================================================
+
+A probe of the partition with release 1.1's clock gates from the tree
+stage to its final database, on branch ``gating-span`` at 4 flow threads,
+not the pinned 8, in the gating working build. Sign-off ran
+``--only power,timing,clocks -j 4`` (``build/signoff-gated-3``).
+
+Changes against gated_partition_2b
+----------------------------------
+
+- Leaf groups under a gate are halved by location until each spans at
+  most 100 um in x and in y, and the leaf buffers under one clone at most
+  200 um (``groups_within`` in ``flow/lib/clock_gates.tcl``). In
+  gated_partition_2b a clone of the frame summaries stood 280 um from one
+  of its leaf buffers, and the port skew and clock slew misses lay on such
+  spread groups.
+- A gate goes onto the net two levels above its stand-in; if that net is
+  full (fanout 8), one level higher, else one level lower, else onto the
+  leaf net in the stand-in's place. The earlier rule climbed until it found
+  room. A first start with spans of 50 and 100 um made 325 gates and 792
+  leaf buffers; 112 gates climbed to the clock port, and every register
+  came out about 2.5 ns later at the tree stage (gated 5.558 ns, free
+  5.897 ns mean). It was stopped during routing.
+
+At spans of 100 and 200 um the partition has 193 gates and 369 gate leaf
+buffers (153 gates without a limit). At the tree stage (placement
+estimate, slow corner, from the clock source): gated registers 2.989 to
+3.730 ns, mean 3.321 ns; free registers 3.001 to 3.278 ns, mean 3.138 ns.
+Flow: setup +0.128 ns and hold +0.031 ns at global routing, +0.345 ns and
++0.027 ns in the final report.
+
+Results
+-------
+
+================================== ============ ============ ============
+Figure (sign-off)                  Release 1.0  Run 2b       Run 3
+================================== ============ ============ ============
+Power at the workload (mW)         44.8         22.68        23.49
+Clock network (mW)                 23.3         11.04        11.77
+Sequential (mW)                    18.2         7.62         7.63
+Combinational (mW)                              3.27         3.34
+Macro (mW)                                      0.74         0.74
+Setup, func, slow (ns)             +0.075       -0.042       -0.014
+Hold, both modes, fast (ns)        +0.033       +0.031       +0.032
+Mean register arrival, slow (ns)                             3.222
+Port skew, slow (ns)                            0.806        0.431
+Clock slew, typ (ps)                            181.2        79.6
+Clock skew (ns, figure only)       0.389        1.161        0.760
+Clock gates                        0            153          193
+================================== ============ ============ ============
+
+Sign-off items that failed or stayed open::
+
+    open setup/func/slow_1p08V_125C: -0.013938 ns,
+        u_extractor/flags[11]$_DFF_PN0_/Q to u_extractor/pick_map[12]$_DFF_PN0_/D
+    fail slew/func/slow_1p08V_125C and slew/shift/slow_1p08V_125C:
+        u_frame_buffer/place7365/A 1.003 ns (at most 1)
+
+The port skew and clock slew items now pass at every corner in both modes.
+Power is 48% below release 1.0, inside release 1.1's target of 33.6 mW;
+the extra gates and leaf buffers cost 0.7 mW of clock power against run
+2b. The setup miss is still the extractor's pick, between free registers.
+The clock skew figure (0.760 ns; the specification's limit of 0.7 ns is
+judged by ``make check-clock``, not run here) lies between the earliest
+gated and the latest registers.
+
+Not run
+-------
+
+As in gated_partition_2: DRC, LVS, antenna, IR, gate-level simulation,
+equivalence and the other sign-off groups, the hand-off views and ``make
+check-clock`` (GR2), flat hold at the top (GR3), the scan flush (GR8), and
+a run at the pinned 8 threads.
