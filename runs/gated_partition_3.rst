@@ -72,3 +72,18 @@ As in gated_partition_2: DRC, LVS, antenna, IR, gate-level simulation,
 equivalence and the other sign-off groups, the hand-off views and ``make
 check-clock`` (GR2), flat hold at the top (GR3), the scan flush (GR8), and
 a run at the pinned 8 threads.
+
+The partition ECO on sign-off's corners (gated_partition_3c)
+-------------------------------------------------------------
+
+A further probe made the partition's ECO extract at sign-off's corners,
+as the top's ECO does (slow 1.12, fast 0.88), and repair setup to 0.05 ns
+instead of 0.365 ns on the nominal extraction. On run 3's routed database
+it read setup -0.165 ns and 14 slew pins over before repair, repaired to
++0.059 ns (changed nets on wire load models, EST-0027), and after the
+stage's full reroute read -0.305 ns and 111 slew pins over (worst
+``u_frame_buffer/place7365/A`` at 1.01 ns), so the stage stopped. One
+round is not enough on these parasitics: the top's ECO takes up to three,
+with the placement estimate under the extraction. The change was
+reverted (bc0e1fc); the gating working build's ECO database is now that
+of the stopped probe, not run 3's.
