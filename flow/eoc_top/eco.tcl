@@ -15,36 +15,13 @@ source $::env(FASTROUTE_TCL)
 # +0.034 ns of hold where sign-off read -0.005 ns (make_signoff_2), so each
 # corner gets its own scaled copy, as in the hand-off SPEF.
 proc extract_and_report {label} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    file delete $::env(DESIGN_NAME).totCap
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-        write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-    }
-    # adjust_rc scales by the ratio to the factor last set, and that factor
-    # outlives a new extraction: without going back to 1.0 here, every later
-    # extraction of the session came out at 1.27 times the nominal
-    # capacitance for the slow corner and at 1.0 for the fast one, and the
-    # ECO's rounds after the trim repaired against those (the partition pins
-    # read 0.08 ns later than on the hand-off SPEF in top_routed_7f).
-    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+    extract_corners
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-    }
+    read_corner_spefs
     puts "$label:"
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-}
-
-proc eco_state {} {
-    set state [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return $state
 }
 
 # Fanout is left out: the router's antenna diodes raise it on some nets,

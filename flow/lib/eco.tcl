@@ -5,38 +5,50 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
-read_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-puts "Before the ECO:"
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# At sign-off's corners (extract_corners), with the placement estimate under
+# them for the nets that repair changes. On one nominal extraction for both
+# corners this stage read the extractor's pick at +0.345 ns where sign-off
+# read -0.014 ns, and passed a slew that sign-off read at 1.003 ns against
+# 1.0 ns (gated_partition_3).
+proc extract_and_report {label} {
+    extract_corners
+    estimate_parasitics -placement
+    read_corner_spefs
+    puts "$label:"
+    report_check_types -max_slew -max_capacitance -violators
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
+proc eco_misses {} {
+    set misses {}
+    if {[sta::max_slew_violation_count] > 0} { lappend misses slew }
+    if {[sta::max_capacitance_violation_count] > 0} { lappend misses capacitance }
+    if {[sta::worst_slack_cmd max] < 0} { lappend misses setup }
+    if {[sta::worst_slack_cmd min] < 0} { lappend misses hold }
+    return $misses
+}
+
+extract_and_report "Before the ECO"
 
 # STATE BEFORE REPAIR
 set block [ord::get_db_block]
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_state]
+set initial $before
 
 # REPAIR ON THE EXTRACTED WIRES
 # The routed wires of the changed nets are gone once repair has touched
-# them, so their parasitics fall back to the estimate (EST-0027 is expected).
+# them, so their parasitics fall back to the placement estimate.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
 
 # SRAM INPUTS
-# Sign-off's slow corner reads the wires with the maximum RC, about 11%
-# over the flow's extraction. One SRAM data input at 0.593 ns here read
-# 0.655 ns there against 0.595 ns. An SRAM input over 0.5 ns here gets a
-# buffer of its own beside the macro.
+# One SRAM data input at 0.593 ns on the flow's nominal extraction read
+# 0.655 ns at sign-off against 0.595 ns. An SRAM input over 0.5 ns here
+# gets a buffer of its own beside the macro.
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -58,60 +70,51 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Buffers at SRAM inputs: $sram_buffers"
-repair_design_helper
 
-# repair_design also splits two nets of u_regs that sign-off passes at a
-# fanout of 8, with sg13g2_buf_1 cells that cost 0.8 ns of setup on the
-# cfg_address paths. Those fanout buffers are taken out again.
-set fanout_buffers {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && [string match fanout* [$inst getName]]} {
-        lappend fanout_buffers [$inst getName]
+# ROUNDS
+# Each round repairs slew and capacitance, setup to 0.05 ns where the
+# slack is under that, and hold, legalizes the new and resized cells,
+# routes every signal wire again and extracts the result. One round on
+# these parasitics left setup at -0.305 ns and 111 slew pins after its
+# reroute (gated_partition_3c); a further round runs while misses remain,
+# up to three, as at the top.
+for {set round 1} {1} {incr round} {
+    repair_design_helper
+
+    # repair_design also splits two nets of u_regs that sign-off passes at
+    # a fanout of 8, with sg13g2_buf_1 cells that cost 0.8 ns of setup on
+    # the cfg_address paths. Those fanout buffers are taken out again.
+    set fanout_buffers {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] && [string match fanout* [$inst getName]]} {
+            lappend fanout_buffers [$inst getName]
+        }
     }
-}
-if {[llength $fanout_buffers]} {
-    remove_buffers {*}$fanout_buffers
-    puts "Removed fanout buffers: $fanout_buffers"
-}
-# The extractor's pick logic read +0.317 ns here and -0.022 ns at
-# sign-off. Setup is repaired to 0.365 ns, which reaches the two pick_map
-# endpoints under it and leaves the port paths (cfg_rdata at +0.367 ns)
-# and with them the timing views alone.
-repair_timing -setup -setup_margin 0.365 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-eco_legalize $before
-
-# CHANGED CELLS
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    lappend changed $name
-}
-set touched [dict create]
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    if {[llength $fanout_buffers]} {
+        remove_buffers {*}$fanout_buffers
+        puts "Removed fanout buffers: $fanout_buffers"
     }
+    if {[sta::worst_slack_cmd max] < 0.05} { repair_timing -setup -setup_margin 0.05 -verbose }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+    eco_legalize $before
+    eco_route
+    remove_fillers
+    set before [eco_state]
+    global_route -start_incremental
+    extract_and_report "After ECO round $round"
+    set misses [eco_misses]
+    if {![llength $misses] || $round == 3} break
+    puts "ECO round $round left [join $misses {, }] misses"
 }
-puts "ECO changed [llength $changed] cells on [dict size $touched] nets"
-if {![llength $changed]} { error "repair_design changed nothing" }
 
-eco_route
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-puts "After the ECO:"
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+set changed 0
+dict for {name state} [eco_state] {
+    if {[dict exists $initial $name] && [dict get $initial $name] eq $state} continue
+    incr changed
+}
+puts "ECO changed $changed cells in $round rounds"
+if {!$changed} { error "the ECO changed nothing" }
 
-# The stage fails on any slew, setup or hold miss left.
-if {[sta::max_slew_violation_count] > 0} { error "slew misses left after the ECO" }
-if {[sta::worst_slack_cmd max] < 0} { error "setup missed after the ECO" }
-if {[sta::worst_slack_cmd min] < 0} { error "hold missed after the ECO" }
+# The stage fails on any slew, capacitance, setup or hold miss left.
+if {[llength $misses]} { error "[join $misses {, }] misses left after the ECO" }

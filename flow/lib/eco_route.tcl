@@ -58,3 +58,37 @@ proc eco_route {} {
     # router's min-area patches.
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
+
+# Extraction at sign-off's corners. The flow's rules are nominal only, and
+# sign-off reads the slow corner with every capacitance 12% up and the fast
+# corner 12% down, as the hand-off SPEF does. Each corner gets its own
+# scaled copy. adjust_rc scales by the ratio to the factor last set, and
+# that factor outlives a new extraction, so it goes back to 1.0 after the
+# copies: without that, every later extraction of a session came out at
+# 1.27 times the nominal capacitance for the slow corner and at 1.0 for the
+# fast one (top_routed_7f).
+proc extract_corners {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    file delete $::env(DESIGN_NAME).totCap
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+        write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    }
+    adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+}
+
+proc read_corner_spefs {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    }
+}
+
+# Each cell's master and location, to tell the cells that an ECO changed.
+proc eco_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
