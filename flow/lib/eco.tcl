@@ -29,9 +29,10 @@ proc eco_misses {} {
     return $misses
 }
 
-extract_and_report "Before the ECO"
-
 # STATE BEFORE REPAIR
+# The fill goes and incremental routing opens ahead of the extraction, as
+# in each later round: with the placement estimate under the extraction,
+# removing the fill after it stopped repair_design (EST-0104).
 set block [ord::get_db_block]
 remove_fillers
 set before [eco_state]
@@ -44,6 +45,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_US
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
+extract_and_report "Before the ECO"
 
 # SRAM INPUTS
 # One SRAM data input at 0.593 ns on the flow's nominal extraction read
