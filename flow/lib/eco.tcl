@@ -5,14 +5,14 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
 # EXTRACTED PARASITICS
-# At sign-off's corners (extract_corners), with the placement estimate under
-# them for the nets that repair changes. On one nominal extraction for both
-# corners this stage read the extractor's pick at +0.345 ns where sign-off
-# read -0.014 ns, and passed a slew that sign-off read at 1.003 ns against
-# 1.0 ns (gated_partition_3).
+# At sign-off's corners (extract_corners). On one nominal extraction for
+# both corners this stage read the extractor's pick at +0.345 ns where
+# sign-off read -0.014 ns, and passed a slew that sign-off read at
+# 1.003 ns against 1.0 ns (gated_partition_3). Unlike the top's ECO, no
+# placement estimate goes under the extraction: with it, the first cell
+# that this stage adds stopped repair_design (EST-0104).
 proc extract_and_report {label} {
     extract_corners
-    estimate_parasitics -placement
     read_corner_spefs
     puts "$label:"
     report_check_types -max_slew -max_capacitance -violators
@@ -31,8 +31,7 @@ proc eco_misses {} {
 
 # STATE BEFORE REPAIR
 # The fill goes and incremental routing opens ahead of the extraction, as
-# in each later round: with the placement estimate under the extraction,
-# removing the fill after it stopped repair_design (EST-0104).
+# in each later round.
 set block [ord::get_db_block]
 remove_fillers
 set before [eco_state]
@@ -40,7 +39,8 @@ set initial $before
 
 # REPAIR ON THE EXTRACTED WIRES
 # The routed wires of the changed nets are gone once repair has touched
-# them, so their parasitics fall back to the placement estimate.
+# them, so their parasitics fall back to wire load models (EST-0027 is
+# expected) until the round's routes are extracted.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
