@@ -85,5 +85,41 @@ stage's full reroute read -0.305 ns and 111 slew pins over (worst
 ``u_frame_buffer/place7365/A`` at 1.01 ns), so the stage stopped. One
 round is not enough on these parasitics: the top's ECO takes up to three,
 with the placement estimate under the extraction. The change was
-reverted (bc0e1fc); the gating working build's ECO database is now that
-of the stopped probe, not run 3's.
+reverted (bc0e1fc), and the rounds below took its place.
+
+The partition ECO in rounds (gated_partition_3d)
+------------------------------------------------
+
+The partition's ECO then took the top's form (``flow/lib/eco.tcl``):
+extraction at sign-off's corners each round, setup repaired to 0.05 ns
+where it is under that, up to three rounds, and failure on any slew,
+capacitance, setup or hold miss left. The extraction and cell-state
+procedures are now shared with the top's ECO (``flow/lib/eco_route.tcl``).
+Two starts stopped on EST-0104: with the placement estimate under the
+extraction (as at the top), the first cell that the stage adds stopped
+``repair_design``; the partition's ECO goes without it, as before.
+
+On run 3's routed database the ECO read -0.165 ns before repair and
+-0.305 ns with 111 slew pins over after the first round's reroute, and
++0.075 ns and +0.032 ns of hold, with no slew or capacitance miss, after
+the second (120 cells changed in all). Sign-off
+(``build/signoff-gated-3d``, ``--only power,timing,clocks -j 4``):
+
+================================== ============
+Figure (sign-off)                  Run 3d
+================================== ============
+Power at the workload (mW)         23.49
+Clock network / sequential (mW)    11.78 / 7.63
+Setup, func, slow (ns)             +0.006
+Hold, both modes, fast (ns)        +0.032
+Port skew, slow (ns)               0.439
+Clock slew, typ (ps)               81.1
+Clock skew (ns, figure only)       0.770
+================================== ============
+
+Every item of slack, electrical, clocks and power passed; the only
+failures were the pending rows of the setup and slew misses, which had
+nothing left under them and are removed. The worst setup path is now the
+input ``cfg_address[5]`` to the enable of a mask word's gate
+(``u_regs/g_mask_word[11]``), +0.006 ns; the extractor's pick is no longer
+the worst. The ECO read the worst path 0.07 ns better than sign-off.

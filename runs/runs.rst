@@ -49,6 +49,7 @@ gated_partition_1            eoc_partition sign-off  -0.091   n/a      -0.011   
 gated_partition_2a, ECO      eoc_partition ECO       -0.486   n/a      n/a       0         n/a   n/a
 gated_partition_2b           eoc_partition sign-off  -0.042   -0.042   +0.031    0         n/a   363,573
 gated_partition_3            eoc_partition sign-off  -0.014   -0.014   +0.032    0         n/a   356,339
+gated_partition_3d           eoc_partition sign-off  +0.006   0        +0.032    0         n/a   n/a
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -63,8 +64,8 @@ top_routed_8.rst (top_routed_8a to 8f), make_signoff_5.rst, clock_gating_rtl.rst
 1.1's gating, synthesis and RTL checks only), gated_partition_1.rst (the
 first gated partition layout, a probe), gated_partition_2.rst (the tree
 stage's handling of the gates, gated_partition_2a and 2b, probes at 4
-threads), gated_partition_3.rst (span limits under the gates, a probe at 4
-threads). The ECO rows of top_routed_4,
+threads), gated_partition_3.rst (span limits under the gates and the partition
+ECO in rounds, 3 to 3d, probes at 4 threads). The ECO rows of top_routed_4,
 top_routed_5 and top_routed_8 are the ECO's own scaled extraction after
 its last round.
 runs/signoff.csv holds the figures of both sign-off runs of make_signoff_3,
