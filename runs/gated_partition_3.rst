@@ -123,3 +123,17 @@ nothing left under them and are removed. The worst setup path is now the
 input ``cfg_address[5]`` to the enable of a mask word's gate
 (``u_regs/g_mask_word[11]``), +0.006 ns; the extractor's pick is no longer
 the worst. The ECO read the worst path 0.07 ns better than sign-off.
+
+Full sign-off of run 3d
+-----------------------
+
+``signoff run signoff/eoc_partition.toml -j 4`` on the same database
+(``build/signoff-gated-3d-full``): 29 checks passed, among them lock,
+design, bench, coverage, mutants (survivor 98, the control mutant of
+``eoc_frame_buffer.sv:32`` as in release 1.0), gatesim, equiv, structure,
+crossings, routing, antenna, IR, DRC and LVS. Two failed, both expected of
+a probe: ``rebuilt`` (no hand-off views were built here) and ``record``
+(power 23.49 mW, 15,998 synthesized cells, 22,417 timed endpoints and
+1.344 m of wire against release 1.0's record). The gated partition has
+not yet been run at the pinned 8 threads, nor through hand-off, the
+clock table or the top.

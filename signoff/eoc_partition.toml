@@ -114,3 +114,10 @@ built = "build/flow/handoff/eoc_partition/eoc_partition_pins.tsv"
 [[rebuilt]]
 committed = "views/eoc_partition_budgets.txt"
 built = "build/flow/handoff/eoc_partition/eoc_partition_budgets.txt"
+
+# POWER TARGET
+# Release 1.1's clock gating: at the workload, 25% below release 1.0's
+# 44.8 mW (Specification, Power).
+[[goal]]
+figure = "power_mw"
+max = 33.6

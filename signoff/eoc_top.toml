@@ -115,3 +115,10 @@ built = "build/flow/handoff/eoc_top/eoc_top_pins.tsv"
 [[rebuilt]]
 committed = "views/eoc_top_budgets.txt"
 built = "build/flow/handoff/eoc_top/eoc_top_budgets.txt"
+
+# POWER TARGET
+# Release 1.1's clock gating: the top with its four copies at the workload,
+# 25% below release 1.0's 233.6 mW (Specification, Power).
+[[goal]]
+figure = "power_mw"
+max = 175.2
