@@ -110,11 +110,7 @@ for {set round 1} {1} {incr round} {
     puts "ECO round $round left [join $misses {, }] misses"
 }
 
-set changed 0
-dict for {name state} [eco_state] {
-    if {[dict exists $initial $name] && [dict get $initial $name] eq $state} continue
-    incr changed
-}
+set changed [eco_changed $initial]
 puts "ECO changed $changed cells in $round rounds"
 if {!$changed} { error "the ECO changed nothing" }
 

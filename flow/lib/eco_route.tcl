@@ -92,3 +92,13 @@ proc eco_state {} {
     }
     return $state
 }
+
+# The number of cells whose master or location differs from a state.
+proc eco_changed {initial} {
+    set changed 0
+    dict for {name state} [eco_state] {
+        if {[dict exists $initial $name] && [dict get $initial $name] eq $state} continue
+        incr changed
+    }
+    return $changed
+}
