@@ -117,8 +117,15 @@ $(FLOW_BUILD)/eoc_top/floorplan.done: $(FLOW_BUILD)/eoc_top/floorplan.hash
 	$(call orfs,eoc_top) do-1_synth do-floorplan
 	cp $< $@
 
-$(FLOW_BUILD)/eoc_top/place.done: $(FLOW_BUILD)/eoc_top/floorplan.done
-	$(call orfs,eoc_top) do-place
+# The top's own hook after global placement is set here rather than in the
+# configuration, which synthesis hashes.
+TOP_PLACE_FILES := flow/eoc_top/global_place.tcl flow/eoc_top/read_registers.tcl
+
+$(FLOW_BUILD)/eoc_top/place.hash: $(FLOW_BUILD)/eoc_top/floorplan.done FORCE
+	@$(FLOW_STAMP) $@ $< $(TOP_PLACE_FILES)
+
+$(FLOW_BUILD)/eoc_top/place.done: $(FLOW_BUILD)/eoc_top/place.hash
+	$(call orfs,eoc_top) do-place POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/eoc_top/global_place.tcl
 	$(call orfs,eoc_top) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	$(call report_timing,eoc_top,3_place)
 	$(call flow_image,$(TOP_RESULTS)/3_place.odb,$(FLOW_BUILD)/eoc_top/eoc_top_placed.png)

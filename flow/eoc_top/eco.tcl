@@ -48,14 +48,14 @@ proc eco_state {} {
 }
 
 # Fanout is left out: the router's antenna diodes raise it on some nets,
-# and sign-off does not count them. Capacitance is reported only: this
-# extraction reads the two-port SRAMs' B_DOUT pins over their 0.064 pF
-# limit (0.065 pF at B_DOUT[6] in top_routed_5, through two repair rounds
-# that changed nothing there), where sign-off's read 0.063 pF
-# (make_signoff_2).
+# and sign-off does not count them. Capacitance counts since the read
+# registers stand at the SRAM pins (read_registers.tcl): before that, the
+# B_DOUT nets ran up to 1.2 mm and read 64.36 fF at sign-off against the
+# pins' 64 fF, where this extraction had read them inside (make_signoff_5).
 proc eco_misses {} {
     set misses {}
     if {[sta::max_slew_violation_count] > 0} { lappend misses slew }
+    if {[sta::max_capacitance_violation_count] > 0} { lappend misses capacitance }
     if {[sta::worst_slack_cmd max] < 0} { lappend misses setup }
     if {[sta::worst_slack_cmd min] < 0} { lappend misses hold }
     return $misses
@@ -244,5 +244,5 @@ dict for {name state} [eco_state] {
 }
 puts "ECO changed $changed cells in $round rounds"
 
-# The stage fails on any slew, setup or hold miss left.
+# The stage fails on any slew, capacitance, setup or hold miss left.
 if {[llength $misses]} { error "[join $misses {, }] misses left after the ECO" }
