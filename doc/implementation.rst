@@ -270,6 +270,17 @@ routing overflowed there. Both nets of each row bit are marked
 don't-touch for the flow's repairs. The ECO stage lifts the blockage and
 the marks, so that hold buffers of the row inputs can stand in the strip.
 
+After global placement, the top's hook (``flow/eoc_top/global_place.tcl``
+with ``flow/eoc_top/read_registers.tcl``) moves each of the 64
+``read_data`` flops of the output FIFO to the ``B_DOUT`` pin that drives
+it, one row above the SRAM's pin edge, with the buffers that the placer
+had put on five of those nets (review finding DR6). The placer had put
+the flops up to 1.2 mm east of their pins, towards the stream column. The
+hook stops the stage if a pin drives anything but buffers and one flop,
+or if it moves other than 64 flops. Scan stitching follows, so that the
+chains take the flops where they now stand, and detailed placement
+legalizes them.
+
 Top power grid
 --------------
 
@@ -567,6 +578,14 @@ The top's global routing has two hooks of its own:
   row, so the hook also widens the legalizer's reach to 1.5 mm for the
   rest of the stage (the default of 500 sites and 100 rows stopped with
   DPL-0036).
+- Also before routing, a diode goes beside each input of the two-port
+  SRAMs that the top's logic drives (104 in all; the tie cells' nets and
+  the clock pins are left out). An SRAM input's own Metal2 and Metal3
+  inside the macro already take about a third of the cumulative antenna
+  ratio, and the router's check counts the driver's diffusion, which the
+  stricter antenna deck does not: in make_signoff_5 that deck read
+  ``B_ADDR[2]`` of ``u_sram_word0`` at 251.5 against 200, 176 of it on
+  Metal5.
 - After routing, repair and antenna diodes
   (``flow/eoc_top/clock_balance.tcl``): the register tree's branches are
   balanced again on the global routes and the changed nets are routed
@@ -759,13 +778,14 @@ antenna diodes: in make_signoff_2 a scan net with three diodes came out at
 1.098 ns against the 1.0 ns limit. Each round starts as the first does,
 with the fill taken out and incremental routing open ahead of the
 extraction, because removing the fill under read parasitics stopped the
-next round's repair (EST-0104). The stage fails on any slew, setup or hold
-miss left after the last round. Fanout is not checked, since the router's
-diodes raise it and sign-off does not count them. Capacitance is reported
-only: this extraction reads the two-port SRAMs' ``B_DOUT`` pins over
-their 0.064 pF limit (0.065 pF at ``B_DOUT[6]`` in top_routed_5, through two
-rounds that changed nothing there), where sign-off read 0.063 pF
-(make_signoff_2).
+next round's repair (EST-0104). The stage fails on any slew,
+capacitance, setup or hold miss left after the last round. Fanout is not
+checked, since the router's diodes raise it and sign-off does not count
+them. Capacitance counts since the read registers stand at the two-port
+SRAMs' pins (see Top floorplan): before that, the ``B_DOUT`` nets ran up
+to 1.2 mm to their registers, and sign-off read 64.36 fF at
+``B_DOUT[16]`` against the pins' 64 fF limit where this extraction had
+read them inside (make_signoff_5).
 
 Results
 -------
