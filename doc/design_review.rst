@@ -68,13 +68,15 @@ plusargs (see Verification).
        gives 0.67 beats a cycle.
      - medium
      - Read data registered straight from the macro pins in the RTL, with no
-       logic between. The output stage holds four beats and reads on
-       credits. The registers stand where the placer puts them: moved next
-       to the pins, the top did not route (runs/top_routed_7.rst).
-     - Bench runs ``test=workload`` and ``test=toggle``, and make_signoff_3,
-       whose worst top setup path is this read at +0.226 ns with 0.68 ns of
-       wire after the SRAM (Specification, Timing). Not in the layout: the
-       registers at the pins.
+       logic between, and the registers placed at the pins after global
+       placement (``flow/eoc_top/read_registers.tcl``; Specification,
+       Floorplan). The output stage holds four beats and reads on credits.
+     - Bench runs ``test=workload`` and ``test=toggle``. make_signoff_3's
+       worst top setup path was this read at +0.226 ns with 0.68 ns of wire
+       after the SRAM, with the registers where the placer put them.
+       make_signoff_6 has the registers at the pins: the read path is off
+       the top's worst paths, whose worst data path is +0.311 ns, and no
+       ``B_DOUT`` pin is over its capacitance limit.
    * - DR7
      - A scan clock mux lets ``clk_cfg`` sinks skip the divider in shift, so
        they arrive up to 0.85 ns early and scan hops lose hold.

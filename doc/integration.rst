@@ -253,8 +253,12 @@ corner in the variable ``handoff_corner`` (slow when not set).
 Neither abstract carries antenna values. At the top a diode
 (``sg13g2_antennanp``) stands beside every south-edge input pin of each
 partition and beside every gate that a partition output drives. The row pins
-have none, because their wire from the port buffer is about 10 um. The
-antenna check of the chip cannot see the gates behind the pins of the top.
+have none, because their wire from the port buffer is about 10 um. A diode
+also stands beside each input of the two-port SRAMs that the top's logic
+drives. ``make check-antenna`` runs a stricter copy of the kit's antenna
+deck on both GDS, which counts at each metal only the diodes that a net
+reaches up to that metal. The antenna check of the chip cannot see the
+gates behind the pins of the top.
 
 ``make views`` checks that each small text view says in its first line that
 it is generated, runs ``make check-pins`` and copies the views into views/:

@@ -292,17 +292,20 @@ The die is about 4.5 x 1.35 mm and is set from the first synthesis.
   configuration at the west end, relays under each partition, and the two
   two-port SRAMs, merger and output FIFO control under partitions 2 and 3. A
   column about 100 um wide east of partition 3 carries the stream to its pins.
-- The output FIFO's read registers (``read_data``) stand where the placer
-  puts them, near the stream output, up to 1.2 mm from their SRAM, and
-  the SRAM's 5.62 ns clock-to-output meets about 0.7 ns of buffered wire
-  on the way. Moved next to the SRAMs' ``B_DOUT`` pins, the registers
-  drove the same 64 long wires to the stream column instead of the SRAMs
-  driving them. Global routing then overflowed two Metal5 edges in the
-  band, the ECO found 73 antenna violations instead of 36, and its antenna
-  repair rerouted round the full stream column and left a detailed route
-  that did not converge (runs/top_routed_7.rst). The SRAMs stay under
-  partitions 2 and 3, where the merger and the FIFO control that write
-  them sit, because the band under partition 3 is too short for both.
+- The output FIFO's read registers (``read_data``) stand at their SRAM's
+  ``B_DOUT`` pins (review finding DR6), one row above the pin edge, put
+  there after global placement by ``flow/eoc_top/read_registers.tcl``.
+  Where the placer had put them, near the stream output and up to 1.2 mm
+  from their SRAM, the SRAM's 5.62 ns clock-to-output met about 0.7 ns of
+  buffered wire in the same cycle, and the ``B_DOUT`` nets carried that
+  wire's load up to the pins' 64 fF limit (64.36 fF at ``B_DOUT[16]`` in
+  make_signoff_5). At the pins, the long wires to the stream column
+  follow a flop's clock-to-output instead. A first attempt
+  (runs/top_routed_7.rst) did not route; with the trunk and the band's
+  later routing settings the same move routed without overflow
+  (runs/top_routed_9.rst). The SRAMs stay under partitions 2 and 3, where
+  the merger and the FIFO control that write them sit, because the band
+  under partition 3 is too short for both.
 - In the partition, the row bus pins lie on the north edge in column order and
   every other pin on the south edge. Row storage and extractor fill the north
   and middle. The four SRAMs sit in the south as two rows of two, the upper
@@ -638,16 +641,22 @@ Top hold: two-port SRAM inputs   +0.036       ``read_pointer_q`` to ``B_ADDR``, 
   cell behind each of the top's row port buffers, or hold repair to a
   larger margin at the partition's row inputs. Either costs one delay
   cell for each of the 2,048 row bits.
-- Top setup. The read registers at the SRAMs' pins would take the
-  0.68 ns of wire out of the read path. Moved there, the 64 long wires to
-  the stream column ran from flops instead of the SRAMs, and the top no
-  longer routed (runs/top_routed_7.rst). More margin needs room for those
-  wires in the band and the column first.
+- Top setup. With the read registers at the SRAMs' pins, the read path
+  no longer limits the top. The worst setup-side checks are now the
+  recovery of the core reset at the stream relays and the packer, within
+  7 ps of the period (+0.0007 ns at
+  ``g_stream[3].g_stage[2].u_relay/out_data[2]``, make_signoff_6): the
+  reset synchronizer's output reaches the relay through 14 repair
+  buffers in a row, six of them ``sg13g2_buf_1``, built by the flow's
+  repair rather than as a tree. A reset tree built like a clock tree from
+  the synchronizer, or the ECO repairing setup to its margin and not only
+  where it is missed, would give it room; the worst data path has
+  +0.311 ns (``scan_enable`` to the read registers' scan enable).
 - Top hold. The two-port SRAMs need 0.35 ns of hold on their inputs at the
   fast corner, and their clock pins hang one level below the registers
   that drive them. Hung one level higher, they would gain about one clock
   buffer's delay of hold (0.04 to 0.05 ns at the fast corner), which the
-  read path, now registered at the pins, can give up in setup.
+  read path, registered at the pins, can give up in setup.
 
 Scan
 ----
