@@ -24,19 +24,6 @@ proc extract_and_report {label} {
     report_worst_slack -min -digits 3
 }
 
-# Fanout is left out: the router's antenna diodes raise it on some nets,
-# and sign-off does not count them. Capacitance counts since the read
-# registers stand at the SRAM pins (read_registers.tcl): before that, the
-# B_DOUT nets ran up to 1.2 mm and read 64.36 fF at sign-off against the
-# pins' 64 fF, where this extraction had read them inside (make_signoff_5).
-proc eco_misses {} {
-    set misses {}
-    if {[sta::max_slew_violation_count] > 0} { lappend misses slew }
-    if {[sta::max_capacitance_violation_count] > 0} { lappend misses capacitance }
-    if {[sta::worst_slack_cmd max] < 0} { lappend misses setup }
-    if {[sta::worst_slack_cmd min] < 0} { lappend misses hold }
-    return $misses
-}
 
 # EXTRACTED PARASITICS
 extract_and_report "Before the ECO"

@@ -20,15 +20,6 @@ proc extract_and_report {label} {
     report_worst_slack -min -digits 3
 }
 
-proc eco_misses {} {
-    set misses {}
-    if {[sta::max_slew_violation_count] > 0} { lappend misses slew }
-    if {[sta::max_capacitance_violation_count] > 0} { lappend misses capacitance }
-    if {[sta::worst_slack_cmd max] < 0} { lappend misses setup }
-    if {[sta::worst_slack_cmd min] < 0} { lappend misses hold }
-    return $misses
-}
-
 # STATE BEFORE REPAIR
 # The fill goes and incremental routing opens ahead of the extraction, as
 # in each later round.
