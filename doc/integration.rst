@@ -8,8 +8,8 @@ records on a 64-bit AXI4-Stream, with column masks and counters behind a
 ``eoc_partition`` (``u_partition0`` to ``u_partition3``, west to east) and
 two two-port SRAMs (interface note for ports, stream words and registers).
 We hand over both levels as ``make handoff`` builds them. The figures
-below come from run make_signoff_3, the clean run of release 1.0 (commit
-72c7d7b), unless another run is named. Both levels passed sign-off there.
+below come from run make_signoff_6, the clean run of release 1.0.1 (commit
+8a5b9c3), unless another run is named. Both levels passed sign-off there.
 
 Clock
 -----
@@ -25,19 +25,22 @@ bring the ``clk_cfg`` registers to the mean of the ``clk_core`` registers
 Every register and SRAM clock pin of both levels is balanced to one
 insertion delay from the ``clk_core`` pin, so the chip drives one clock pin.
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The windows, and the arrivals that ``make check-clock``
-measured in run make_signoff_3 (flow's nominal SPEF):
+(1.32 V, -40 C). The table gives the windows and the arrivals that
+``make check-clock`` measured on the hand-off SPEF of each corner (maximum
+RC slow, typical, minimum RC fast) in run make_signoff_6. The fast windows
+were 1.28 to 1.64 ns and 0.77 to 0.91 ns in release 1.0 (Specification,
+Clocking).
 
 ================================== ============== ============== ==============
 Figure (ns from the clk_core pin)  Slow           Typical        Fast
 ================================== ============== ============== ==============
 Insertion window, every sink       2.65 to 3.25   1.77 to 2.22   1.19 to 1.55
-Every sink, measured               2.686 to 3.042 1.810 to 2.071 1.286 to 1.501
-Skew over all sinks                0.356          0.261          0.215
+Every sink, measured               2.759 to 3.084 1.804 to 2.014 1.264 to 1.413
+Skew over all sinks                0.325          0.210          0.149
 Partition clock pin window         1.55 to 1.75   1.05 to 1.21   0.68 to 0.82
-Partition clock pins, measured     1.567 to 1.661 1.075 to 1.141 0.788 to 0.838
-Top's own ``clk_core`` registers   2.807 to 2.982 1.855 to 1.995 1.317 to 1.432
-``clk_cfg`` registers              2.991 to 3.003 1.889 to 1.899 1.286 to 1.297
+Partition clock pins, measured     1.629 to 1.638 1.069 to 1.076 0.742 to 0.753
+Top's own ``clk_core`` registers   2.891 to 3.081 1.853 to 2.014 1.274 to 1.413
+``clk_cfg`` registers              3.070 to 3.084 1.915 to 1.926 1.294 to 1.304
 ================================== ============== ============== ==============
 
 Every port budget counts from the mean clock arrival at the registers of the
@@ -49,12 +52,13 @@ window of each corner. The reference pins and their arrivals at each
 corner are under Port budgets.
 
 The partition pin window is the ``clk_core_pin_window`` of the partition
-constraints, and the four pins spread 0.095 ns at the slow corner (limit
-0.1 ns). The top's own sinks of one clock spread 0.196 ns at most (shift
-mode, slow corner) against the 0.3 ns that the specification allows. The
-closest margins are the ``clk_cfg`` registers at the fast corner, 6 ps
-inside the window, and the pin spread, 5 ps inside its limit. The table
-reads the flow's nominal SPEF at every corner.
+constraints, and the four pins spread 0.011 ns at the fast corner and
+0.009 ns at the slow one (limit 0.1 ns). The top's own sinks of one clock
+spread 0.194 ns at most (shift mode, slow corner) against the 0.3 ns that
+the specification allows. The closest margin is the partition pins' at the
+fast corner, 0.062 ns inside the window's low edge. ``make check-clock``
+also prints each corner's reading on the flow's nominal SPEF beside it,
+not judged.
 
 Port budgets
 ------------
@@ -65,40 +69,44 @@ All minimum delays are 0 ns, so inputs from the chip may change no earlier
 than the reference arrival. Sign-off drives every input with
 ``sg13g2_buf_4`` and loads every output with 10 fF. The reference of each
 port is a register clock pin of the top that lies within 5 ps of the mean
-arrival (views/eoc_top_budgets.txt):
+arrival (views/eoc_top_budgets.txt; make_signoff_6):
 
-====== ========== ============================================= ======= ======= =======
-Mode   Clock      Reference pin                                 Slow    Typical Fast
-====== ========== ============================================= ======= ======= =======
-func   clk_core   ``u_stream_output/stage1_data_q[36]/CLK``     2.998   1.931   1.326
-func   clk_cfg    ``u_config/scratch_q[17]/CLK``                3.039   1.894   1.276
-shift  clk_core   ``u_merger/entry_q[69]/CLK``                  2.998   1.923   1.319
-====== ========== ============================================= ======= ======= =======
+===== ======== ================================================== ===== ======= =====
+Mode  Clock    Reference pin                                      Slow  Typical Fast
+===== ======== ================================================== ===== ======= =====
+func  clk_core ``g_stream[3].g_stage[0].u_relay/out_data[4]/CLK`` 2.985 1.924   1.327
+func  clk_cfg  ``u_config/s_axil_rdata[6]/CLK``                   3.077 1.920   1.299
+shift clk_core ``g_stream[3].g_stage[0].u_relay/out_data[0]/CLK`` 2.985 1.925   1.328
+===== ======== ================================================== ===== ======= =====
 
 Budgets and the worst slack of each interface at sign-off in run
-make_signoff_3, in ns. Hold is read at the fast corner and
-setup at the slow corner, in func mode:
+make_signoff_6, in ns, from sign-off's record of the worst path at each
+endpoint (``scripts/interface_slack.py``). Hold is read at the fast corner
+and setup at the slow corner, in func mode:
 
 =============== ============================= ======== ====== ======= ======== ========
 Interface       Ports                         Clock    In max Out max Hold     Setup
 =============== ============================= ======== ====== ======= ======== ========
-Row buses       ``row0_*`` to ``row3_*``      clk_core 3.6    none    +0.068   +1.692
-Record stream   ``m_axis_tready``             clk_core 2.9    none    +0.185   +0.519
-Record stream   ``m_axis_tvalid``, ``tdata``, clk_core none   2.9     +0.211   +2.672
+Row buses       ``row0_*`` to ``row3_*``      clk_core 3.6    none    +0.071   +1.723
+Record stream   ``m_axis_tready``             clk_core 2.9    none    +0.127   +0.603
+Record stream   ``m_axis_tvalid``, ``tdata``, clk_core none   2.9     +0.250   +2.620
                 ``tkeep``, ``tlast``
-AXI4-Lite in    ``s_axil_*`` inputs           clk_cfg  6.5    none    +0.285   +2.939
-AXI4-Lite out   ``s_axil_*`` outputs          clk_cfg  none   6.5     +0.153   +6.683
-Phase           ``cfg_phase``                 clk_core none   2.9     +0.193   +3.222
-Scan, func      ``scan_*`` but ``scan_mode``  clk_core 1.0    2.0     +0.111   +0.372
+AXI4-Lite in    ``s_axil_*`` inputs           clk_cfg  6.5    none    see note +2.924
+AXI4-Lite out   ``s_axil_*`` outputs          clk_cfg  none   6.5     +0.156   +6.607
+Phase           ``cfg_phase``                 clk_core none   2.9     +0.174   +3.288
+Scan, func      ``scan_*`` but ``scan_mode``  clk_core 1.0    2.0     +0.156   +0.311
 =============== ============================= ======== ====== ======= ======== ========
 
-In shift mode every port has 10 ns each way of the 50 ns period, and the
-worst hold at a port is +0.067 ns (``row3_data[145]``, fast corner).
+The AXI4-Lite inputs start the worst hold path of no endpoint, so the record
+gives no hold figure for them; every hold check of the level passed
+(+0.070 ns at worst). In shift mode every port has 10 ns each way of the
+50 ns period, and the worst hold at a port is +0.070 ns (row bus, fast
+corner).
 
 - The row buses keep the least hold. Timed flat through both levels on the
   hand-off views, where the partitions' own trees replace their timing
-  views, they keep +0.062 ns at the fast corner (``row3_data[145]``, own
-  check in make_signoff_3). A chip register clocked at the reference covers
+  views, they keep +0.042 ns at the fast corner (``row2_address[0]``, own
+  check in make_signoff_6). A chip register clocked at the reference covers
   that with its clock-to-output.
 - The AXI4-Lite master runs on ``clk_core`` with ``cfg_phase`` as its clock
   enable, so its registers sit at the ``clk_core`` reference and see 14.4 ns
@@ -150,7 +158,7 @@ two reset synchronizers and the ``clk_cfg`` toggle register are left out of
 the chains (implementation note, Scan).
 
 ``make check-scan`` shifts a pattern through every chain of the final
-netlists and compares what comes out. In run make_signoff_3 every chain of
+netlists and compares what comes out. In run make_signoff_6 every chain of
 both levels flushed:
 
 ======== ======================= ==================
@@ -172,16 +180,16 @@ Sign-off measures power in func mode at the typical corner, with the
 activity of the bench's workload on the final netlist, and counts each
 partition copy in the figure of the top at the figure of the partition run.
 The static IR drop of each level is held to 1.5% of the supply (specification,
-Power). Run make_signoff_3:
+Power). Run make_signoff_6:
 
 ============== ========== ============== =================================
 Level          Power      Static IR drop Supply pins
 ============== ========== ============== =================================
 eoc_partition  44.8 mW    0.093%         TopMetal1 stripes, 4.0 um, up
-eoc_top        233.6 mW   0.101%         TopMetal2 straps, 10.0 um, across
+eoc_top        233.6 mW   0.113%         TopMetal2 straps, 10.0 um, across
 ============== ========== ============== =================================
 
-The two drops add to 0.194% of the supply (own check in make_signoff_3). The supplies are VDD and VSS, and the SRAMs' ``VDD!`` and
+The two drops add to 0.206% of the supply. The supplies are VDD and VSS, and the SRAMs' ``VDD!`` and
 ``VDDARRAY!`` join VDD. The TopMetal2 straps of the top cross the whole die
 at a pitch of 100 um, VDD and VSS 40 um apart, with one pair of 5 um straps
 over the row-buffer strip. Each partition's TopMetal1 stripes (pitch
@@ -272,8 +280,7 @@ Liberty figures to differ by 1% or 0.5 ps.
 Open items
 ----------
 
-Release 1.0 (runs/release_1.0.rst) passed sign-off at both levels, with
-every own check. The tightest margins are the ``clk_cfg`` registers at the
-fast corner, 6 ps inside the insertion window, and the partition pins'
-spread, 5 ps inside its limit at the slow corner. The lock, DRC density
-and the stricter antenna deck were not checked in the release runs.
+Release 1.0.1 passed sign-off at both levels in make_signoff_6, with the
+clock table on the hand-off SPEF. The tightest margin is the top's setup, +0.7 ps on
+the recovery check of the core reset at the stream relays; the worst data
+path has +0.311 ns (Specification, Timing). DRC density is not checked.

@@ -43,6 +43,11 @@ make_signoff_4 (2da0d68)     eoc_top       sign-off  +0.346   0        +0.043   
 top_routed_8a, ECO           eoc_top       ECO       +0.025   n/a      +0.075    0         n/a   n/a
 top_routed_8d, ECO           eoc_top       ECO       +0.166   n/a      +0.066    0         n/a   n/a
 top_routed_8f, ECO           eoc_top       ECO       +0.240   n/a      +0.049    0         n/a   n/a
+make_signoff_5 (bd86d5b)     eoc_partition sign-off  +0.075   0        +0.033    0         0     363,834
+make_signoff_5 (bd86d5b)     eoc_top       sign-off  +0.240   0        +0.049    0         0     413,932
+top_routed_9, ECO            eoc_top       ECO       +0.001   n/a      +0.074    0         n/a   n/a
+make_signoff_6 (8a5b9c3)     eoc_partition sign-off  +0.075   0        +0.033    0         0     363,834
+make_signoff_6 (8a5b9c3)     eoc_top       sign-off  +0.001   0        +0.070    0         0     416,955
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -53,9 +58,11 @@ partition_signoff_3.rst, top_routed_1.rst, top_routed_2.rst,
 make_signoff_1.rst, rtl_freeze.rst, top_routed_3.rst, make_signoff_2.rst,
 top_routed_4.rst (top_routed_4 to top_routed_6), make_signoff_3.rst,
 release_1.0.rst, top_routed_7.rst (top_routed_7a to 7f), make_signoff_4.rst,
-top_routed_8.rst (top_routed_8a to 8f). The ECO rows of top_routed_4,
-top_routed_5 and top_routed_8 are the ECO's own scaled extraction after
-its last round.
-runs/signoff.csv holds the figures of both sign-off runs of make_signoff_3,
+top_routed_8.rst (top_routed_8a to 8f), make_signoff_5.rst,
+top_routed_9.rst. The ECO rows of
+top_routed_4, top_routed_5, top_routed_8 and top_routed_9 are the ECO's own
+scaled extraction after its last round. The top's setup of make_signoff_6
+is +0.0007 ns (a reset recovery check).
+runs/signoff.csv holds the figures of both sign-off runs of make_signoff_6,
 which the ``record`` check compares against. The first-pass row of
 top_routed_3 is the flow's own final report.

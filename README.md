@@ -11,85 +11,68 @@ AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 ![eoc_top, routed](runs/layout.png)
 
-The design is **signed off at commit 72c7d7b** (release 1.0). One `make
+The design is **signed off at commit 8a5b9c3** (release 1.0.1). One `make
 signoff` from a clean checkout of that commit, with an empty build folder
-(runs/make_signoff_3.rst), gave SIGNOFF PASS for `eoc_partition` and
-`eoc_top`, and every own check of that release passed. Releases are named by
-commit (runs/releases.rst); release 1.0 is 19817b4, where `signoff run
---release` gave SIGNOFF PASS at both levels (runs/release_1.0.rst). RTL
-freeze is declared at commit d146d79 with two later changes recorded under
-its rules (runs/rtl_freeze.rst).
+and the locked files beside it (make_signoff_6), gave SIGNOFF PASS for
+`eoc_partition` and `eoc_top`, and the clock table on sign-off's
+parasitics passed. The release commit adds only documents and
+runs/signoff.csv to it. The records of that run and of `signoff run
+--release` on the release commit are runs/make_signoff_6.rst and
+runs/release_1.0.1.rst, which follow the release commit.
+Releases are named by commit (runs/releases.rst); release 1.0 is 19817b4
+(runs/release_1.0.rst). RTL freeze is declared at commit d146d79 with two
+later changes recorded under its rules (runs/rtl_freeze.rst); release 1.0.1
+changes no RTL.
 
-Since release 1.0 the flow reads the clock table on sign-off's parasitics,
-runs a stricter antenna check on both GDS, trims the top's clock on its
-own extraction and extracts its ECO cleanly, and the partitions' fast pin
-window is centred on the parasitics that sign-off reads
-(doc/specification.rst, Clocking; runs/top_routed_7.rst,
-runs/top_routed_8.rst). On the working build of that flow every clock
-figure meets its window and limit, and views/ holds its views. Release
-1.0.1 is to come from one clean `make signoff` of it; until it is recorded
-in runs/releases.rst, release 1.0 is the signed-off design and its figures
-below stand.
+Release 1.0.1 against 1.0: the clock table is read on the hand-off SPEF of
+each corner and the partitions' fast pin window is centred on those
+parasitics at the same width (doc/specification.rst, Clocking); the
+output FIFO's read registers stand at their SRAMs' pins (review finding
+DR6); a diode stands beside each two-port SRAM input; the top's ECO
+extracts at sign-off's corners, trims the clock on its own extraction and
+fails on capacitance and unattached nets; and a stricter antenna deck runs
+on both GDS (runs/top_routed_7.rst to runs/top_routed_9.rst).
 
 ## Targets and results
 
-Figures come from make_signoff_3 (commit 72c7d7b) unless another run is
+Figures come from make_signoff_6 (commit 8a5b9c3) unless another run is
 named (records in runs/). Bench, mutant and coverage figures come from the
-frozen RTL.
+frozen RTL. Clock figures are read on the hand-off SPEF of each corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.075 ns (slow), hold +0.033 ns (fast), SIGNOFF PASS | make_signoff_3 |
-| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.226 ns (slow), hold +0.036 ns (fast), SIGNOFF PASS | make_signoff_3 |
-| Flat timing across both levels | slack >= 0 | setup +0.075 ns, hold +0.137 ns (slow); hold +0.036 ns (fast) | make_signoff_3 |
-| Partition clock pins | in each corner's window, within 0.1 ns | 1.567 to 1.661 ns (slow, window 1.55 to 1.75), 0.788 to 0.838 ns (fast, window 0.77 to 0.91), spread 0.095 ns | make_signoff_3 |
-| Insertion delay, every sink, both levels | <= 5.1 ns, in each corner's window | 2.686 to 3.042 ns (slow), 1.286 to 1.501 ns (fast, window from 1.28 ns) | make_signoff_3 |
-| Clock skew, both levels | <= 0.7 ns | 0.356 ns (slow), 0.215 ns (fast) | make_signoff_3 |
-| Top's own sinks of one clock | spread <= 0.3 ns | 0.196 ns at most (slow, shift mode) | make_signoff_3 |
-| Partition utilization | near 52% | 51.7% | make_signoff_3 |
-| Outlines | die-area goals of the limits | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze, make_signoff_3 |
-| Static IR drop | <= 1.5% each level | partition 0.093%, top 0.101%, 0.194% through both | make_signoff_3 |
-| Power at the workload | recorded | partition 44.8 mW, top 233.6 mW with its four copies | make_signoff_3 |
+| Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.075 ns (slow), hold +0.033 ns (fast), SIGNOFF PASS | make_signoff_6 |
+| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.0007 ns (slow, core reset recovery; worst data path +0.311 ns), hold +0.070 ns (fast), SIGNOFF PASS | make_signoff_6 |
+| Partition clock pins | in each corner's window, within 0.1 ns | 1.629 to 1.638 ns (slow, window 1.55 to 1.75), 0.742 to 0.753 ns (fast, window 0.68 to 0.82), spread 0.011 ns | make_signoff_6 |
+| Insertion delay, every sink, both levels | <= 5.1 ns, in each corner's window | 2.759 to 3.084 ns (slow, window 2.65 to 3.25), 1.264 to 1.413 ns (fast, window 1.19 to 1.55) | make_signoff_6 |
+| Clock skew, both levels | <= 0.7 ns | 0.325 ns (slow), 0.149 ns (fast) | make_signoff_6 |
+| Top's own sinks of one clock | spread <= 0.3 ns | 0.194 ns at most (slow, shift mode) | make_signoff_6 |
+| Partition utilization | near 52% | 51.7% | make_signoff_6 |
+| Outlines | die-area goals of the limits | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze, make_signoff_6 |
+| Static IR drop | <= 1.5% each level | partition 0.093%, top 0.113% | make_signoff_6 |
+| Power at the workload | recorded | partition 44.8 mW, top 233.6 mW with its four copies | make_signoff_6 |
 | Stream throughput | >= 1.9 records a cycle | 1.9966, no record dropped | bench `test=workload` |
-| Partition cells | about 14,000 | 15,054 synthesized at `ROW_FIFO_DEPTH` 1 | make_signoff_3 (`synth_cells`); by module in runs/cell_counts_by_module.txt |
-| Top cells | about 10,000 | 18,833 synthesized; 73,728 through both levels | make_signoff_3 (`synth_cells`, `all_levels_cells`) |
-| Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 96.7% / 95% | make_signoff_3 |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 98.5%; top 99.8% / 98.0% | make_signoff_3 |
-| DRC and LVS | clean | both levels clean | make_signoff_3 |
-| Scan chains | every chain flushes | every chain of both levels flushes | make_signoff_3 |
-| Hand-off views | equal to the ones built | `rebuilt` passes at both levels | make_signoff_3 |
-
-Own checks of that run: flat timing, four-state, hold buffers (partition
-1.32%, top 2.06%), channels, TopMetal2 spacing, clock slew (197.8 ps worst)
-and IR sum pass.
+| Partition cells | about 14,000 | 15,054 synthesized at `ROW_FIFO_DEPTH` 1 | make_signoff_6 (`synth_cells`); by module in runs/cell_counts_by_module.txt |
+| Top cells | about 10,000 | 18,833 synthesized; 73,728 through both levels | make_signoff_6 (`synth_cells`, `all_levels_cells`) |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 96.7% / 95% | make_signoff_6 |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 98.5%; top 99.8% / 98.0% | make_signoff_6 |
+| DRC and LVS | clean | both levels clean | make_signoff_6 |
+| Hand-off views | equal to the ones built | `rebuilt` passes at both levels | make_signoff_6 |
 
 ## Open items
 
-- On release 1.0's layout, read on the hand-off SPEF of each corner (the
-  parasitics that sign-off reads), the clock table misses the fast windows
-  of that release: partitions 2 and 3 reach their pins at 0.764 and 0.745
-  ns against 0.77 ns, and the top's own registers start at 1.270 ns against
-  1.28 ns (runs/top_routed_7.rst). The figures in the table above read the
-  flow's nominal SPEF. The fast windows are now 0.68 to 0.82 ns at the pins
-  and 1.19 to 1.55 ns at the sinks, centred on sign-off's parasitics at
-  the same width, and on the working build of top_routed_8f every figure
-  meets them with the pins 0.043 ns or more inside.
-- The stricter antenna deck found 25 gate shapes over the rule in release
-  1.0's top GDS (the partition's is clean), seven of them at buffers that
-  the ECO put at partition outputs without a diode (doc/signoff_checks.rst).
-  On the working build of top_routed_7f both GDS pass it.
-- Release 1.0.1 is not cut. The clean `make signoff` of 2da0d68, beside
-  the locked files (runs/make_signoff_4.rst), passed every sign-off check
-  of timing, DRC, LVS, IR and mutants at both levels (top setup +0.346 ns,
-  hold +0.043 ns), with `lock` compared. It failed `rebuilt`, because
-  views/ still held release 1.0's views and a parser fault (fixed since)
-  left the budget tables unwritten, and check-clock by 8 ps at
-  `u_partition3`. Every repair round of that run's top ECO read the
-  capacitance 27% high at the slow corner and nominal at the fast one,
-  because `adjust_rc` kept its factor across extractions; fixed since
-  (runs/top_routed_8.rst).
-- The output FIFO's read registers are not at their SRAMs' pins (review
-  finding DR6): moved there, the top no longer routed (runs/top_routed_7.rst).
+- The top's setup margin is 0.7 ps, on the recovery check of the core
+  reset at the stream relays and the packer (five endpoints within 7 ps).
+  The reset synchronizer's output reaches them through 14 repair buffers in
+  a row, six of them `sg13g2_buf_1`, and the ECO repairs setup only where
+  it is missed. A reset tree built from the synchronizer, or the ECO
+  repairing to its margin, would give it room (Specification, Timing). The
+  worst data path has +0.311 ns.
+- The fast windows of release 1.1 and later are those of release 1.0.1:
+  0.68 to 0.82 ns at the partition pins and 1.19 to 1.55 ns at the sinks,
+  centred on sign-off's parasitics at release 1.0's width. On release 1.0's
+  layout, read on those parasitics, partitions 2 and 3 reached their pins
+  at 0.764 and 0.745 ns against the old 0.77 ns (runs/top_routed_7.rst).
 - The top's ECO times func mode only.
 - Surviving mutants, each explained in doc/verification.rst (Mutant
   check): at `eoc_partition` the control mutant
@@ -98,10 +81,10 @@ and IR sum pass.
   `u_partition0` held high) and the control mutant
   `rtl/top/eoc_config_slave.sv:128` (`request_write` inverted). None changes
   a port, and each has a proof that stands for it.
-- Not checked in the runs of release 1.0: the lock and DRC density.
-- Release 1.1 (clock gating) is planned and reviewed only
+- Not checked: DRC density.
+- Release 1.1 (clock gating) is planned and reviewed
   (doc/specification.rst, Power; doc/design_review.rst, Clock gating
-  plan). No RTL or layout of it exists yet.
+  plan). Its RTL and layout are not part of this release.
 
 ## Hand-off
 
