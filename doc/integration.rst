@@ -189,7 +189,7 @@ eoc_partition  44.8 mW    0.093%         TopMetal1 stripes, 4.0 um, up
 eoc_top        233.6 mW   0.113%         TopMetal2 straps, 10.0 um, across
 ============== ========== ============== =================================
 
-The two drops add to 0.206% of the supply. The supplies are VDD and VSS, and the SRAMs' ``VDD!`` and
+The two drops add to 0.206% of the supply (own check in make_signoff_6). The supplies are VDD and VSS, and the SRAMs' ``VDD!`` and
 ``VDDARRAY!`` join VDD. The TopMetal2 straps of the top cross the whole die
 at a pitch of 100 um, VDD and VSS 40 um apart, with one pair of 5 um straps
 over the row-buffer strip. Each partition's TopMetal1 stripes (pitch
@@ -280,7 +280,8 @@ Liberty figures to differ by 1% or 0.5 ps.
 Open items
 ----------
 
-Release 1.0.1 passed sign-off at both levels in make_signoff_6, with the
-clock table on the hand-off SPEF. The tightest margin is the top's setup, +0.7 ps on
+Release 1.0.1 (runs/release_1.0.1.rst) passed sign-off at both levels,
+with every own check, the clock table on the hand-off SPEF and the
+stricter antenna deck among them. The tightest margin is the top's setup, +0.7 ps on
 the recovery check of the core reset at the stream relays; the worst data
 path has +0.311 ns (Specification, Timing). DRC density is not checked.

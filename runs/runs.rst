@@ -59,7 +59,7 @@ make_signoff_1.rst, rtl_freeze.rst, top_routed_3.rst, make_signoff_2.rst,
 top_routed_4.rst (top_routed_4 to top_routed_6), make_signoff_3.rst,
 release_1.0.rst, top_routed_7.rst (top_routed_7a to 7f), make_signoff_4.rst,
 top_routed_8.rst (top_routed_8a to 8f), make_signoff_5.rst,
-top_routed_9.rst. The ECO rows of
+top_routed_9.rst, make_signoff_6.rst, release_1.0.1.rst. The ECO rows of
 top_routed_4, top_routed_5, top_routed_8 and top_routed_9 are the ECO's own
 scaled extraction after its last round. The top's setup of make_signoff_6
 is +0.0007 ns (a reset recovery check).

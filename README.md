@@ -13,12 +13,12 @@ AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 The design is **signed off at commit 8a5b9c3** (release 1.0.1). One `make
 signoff` from a clean checkout of that commit, with an empty build folder
-and the locked files beside it (make_signoff_6), gave SIGNOFF PASS for
-`eoc_partition` and `eoc_top`, and the clock table on sign-off's
-parasitics passed. The release commit adds only documents and
-runs/signoff.csv to it. The records of that run and of `signoff run
---release` on the release commit are runs/make_signoff_6.rst and
-runs/release_1.0.1.rst, which follow the release commit.
+and the locked files beside it (runs/make_signoff_6.rst), gave SIGNOFF
+PASS for `eoc_partition` and `eoc_top`, and every own check passed, the
+clock table on sign-off's parasitics and the stricter antenna check among
+them. Release 1.0.1 is commit 9a3d256, which adds only documents and
+runs/signoff.csv to 8a5b9c3, and where `signoff run --release` gave SIGNOFF
+PASS at both levels (runs/release_1.0.1.rst).
 Releases are named by commit (runs/releases.rst); release 1.0 is 19817b4
 (runs/release_1.0.rst). RTL freeze is declared at commit d146d79 with two
 later changes recorded under its rules (runs/rtl_freeze.rst); release 1.0.1
@@ -45,11 +45,12 @@ frozen RTL. Clock figures are read on the hand-off SPEF of each corner.
 | Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.0007 ns (slow, core reset recovery; worst data path +0.311 ns), hold +0.070 ns (fast), SIGNOFF PASS | make_signoff_6 |
 | Partition clock pins | in each corner's window, within 0.1 ns | 1.629 to 1.638 ns (slow, window 1.55 to 1.75), 0.742 to 0.753 ns (fast, window 0.68 to 0.82), spread 0.011 ns | make_signoff_6 |
 | Insertion delay, every sink, both levels | <= 5.1 ns, in each corner's window | 2.759 to 3.084 ns (slow, window 2.65 to 3.25), 1.264 to 1.413 ns (fast, window 1.19 to 1.55) | make_signoff_6 |
+| Flat timing across both levels | slack >= 0 | setup +0.001 ns, hold +0.207 ns (slow); hold +0.041 ns (fast) | make_signoff_6 |
 | Clock skew, both levels | <= 0.7 ns | 0.325 ns (slow), 0.149 ns (fast) | make_signoff_6 |
 | Top's own sinks of one clock | spread <= 0.3 ns | 0.194 ns at most (slow, shift mode) | make_signoff_6 |
 | Partition utilization | near 52% | 51.7% | make_signoff_6 |
 | Outlines | die-area goals of the limits | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze, make_signoff_6 |
-| Static IR drop | <= 1.5% each level | partition 0.093%, top 0.113% | make_signoff_6 |
+| Static IR drop | <= 1.5% each level | partition 0.093%, top 0.113%, 0.206% through both | make_signoff_6 |
 | Power at the workload | recorded | partition 44.8 mW, top 233.6 mW with its four copies | make_signoff_6 |
 | Stream throughput | >= 1.9 records a cycle | 1.9966, no record dropped | bench `test=workload` |
 | Partition cells | about 14,000 | 15,054 synthesized at `ROW_FIFO_DEPTH` 1 | make_signoff_6 (`synth_cells`); by module in runs/cell_counts_by_module.txt |
@@ -57,7 +58,13 @@ frozen RTL. Clock figures are read on the hand-off SPEF of each corner.
 | Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 96.7% / 95% | make_signoff_6 |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 98.5%; top 99.8% / 98.0% | make_signoff_6 |
 | DRC and LVS | clean | both levels clean | make_signoff_6 |
+| Scan chains | every chain flushes | every chain of both levels flushes | make_signoff_6 |
 | Hand-off views | equal to the ones built | `rebuilt` passes at both levels | make_signoff_6 |
+
+Own checks of that run: flat timing, four-state, hold buffers (partition
+1.32%, top 1.96%), channels, TopMetal2 spacing, clock slew (192.6 ps
+worst), IR sum and the stricter antenna check (no gate over the rule at
+either level) pass.
 
 ## Open items
 
