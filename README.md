@@ -11,94 +11,76 @@ AXI4-Stream. Column masks and counters sit behind a 32-bit AXI4-Lite port.
 
 ![eoc_top, routed](runs/layout.png)
 
-The design is **signed off at commit 72c7d7b** (release 1.0). One `make
+The design is **signed off at commit 8a5b9c3** (release 1.0.1). One `make
 signoff` from a clean checkout of that commit, with an empty build folder
-(runs/make_signoff_3.rst), gave SIGNOFF PASS for `eoc_partition` and
-`eoc_top`, and every own check of that release passed. Releases are named by
-commit (runs/releases.rst); release 1.0 is 19817b4, where `signoff run
---release` gave SIGNOFF PASS at both levels (runs/release_1.0.rst). RTL
-freeze is declared at commit d146d79 with two later changes recorded under
-its rules (runs/rtl_freeze.rst).
+and the locked files beside it (runs/make_signoff_6.rst), gave SIGNOFF
+PASS for `eoc_partition` and `eoc_top`, and every own check passed, the
+clock table on sign-off's parasitics and the stricter antenna check among
+them. Release 1.0.1 is commit 9a3d256, which adds only documents and
+runs/signoff.csv to 8a5b9c3, and where `signoff run --release` gave SIGNOFF
+PASS at both levels (runs/release_1.0.1.rst).
+Releases are named by commit (runs/releases.rst); release 1.0 is 19817b4
+(runs/release_1.0.rst). RTL freeze is declared at commit d146d79 with two
+later changes recorded under its rules (runs/rtl_freeze.rst); release 1.0.1
+changes no RTL. Since the release line left bd86d5b, main also carries the clock
+gating RTL of release 1.1, which no release holds yet (Open items).
 
-Since release 1.0 the flow reads the clock table on sign-off's parasitics,
-runs a stricter antenna check on both GDS, trims the top's clock on its
-own extraction and extracts its ECO cleanly, and the partitions' fast pin
-window is centred on the parasitics that sign-off reads
-(doc/specification.rst, Clocking; runs/top_routed_7.rst,
-runs/top_routed_8.rst). A clean `make signoff` of that flow at bd86d5b,
-beside the locked files (runs/make_signoff_5.rst), gave SIGNOFF PASS for
-`eoc_partition`, and for `eoc_top` every check but one item of
-`electrical`: the two-port SRAM pin `B_DOUT[16]` drives 64.36 fF against
-its 64 fF limit at the slow corner. The stricter antenna check found two
-gates of the top over its rule. Release 1.0.1 is not cut; until it is
-recorded in runs/releases.rst, release 1.0 is the signed-off design and its
-figures below stand. Since bd86d5b, main carries the clock gating RTL of
-release 1.1 (Open items).
+Release 1.0.1 against 1.0: the clock table is read on the hand-off SPEF of
+each corner and the partitions' fast pin window is centred on those
+parasitics at the same width (doc/specification.rst, Clocking); the
+output FIFO's read registers stand at their SRAMs' pins (review finding
+DR6); a diode stands beside each two-port SRAM input; the top's ECO
+extracts at sign-off's corners, trims the clock on its own extraction and
+fails on capacitance and unattached nets; and a stricter antenna deck runs
+on both GDS (runs/top_routed_7.rst to runs/top_routed_9.rst).
 
 ## Targets and results
 
-Figures come from make_signoff_3 (commit 72c7d7b) unless another run is
+Figures come from make_signoff_6 (commit 8a5b9c3) unless another run is
 named (records in runs/). Bench, mutant and coverage figures come from the
-frozen RTL.
+frozen RTL. Clock figures are read on the hand-off SPEF of each corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.075 ns (slow), hold +0.033 ns (fast), SIGNOFF PASS | make_signoff_3 |
-| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.226 ns (slow), hold +0.036 ns (fast), SIGNOFF PASS | make_signoff_3 |
-| Flat timing across both levels | slack >= 0 | setup +0.075 ns, hold +0.137 ns (slow); hold +0.036 ns (fast) | make_signoff_3 |
-| Partition clock pins | in each corner's window, within 0.1 ns | 1.567 to 1.661 ns (slow, window 1.55 to 1.75), 0.788 to 0.838 ns (fast, window 0.77 to 0.91), spread 0.095 ns | make_signoff_3 |
-| Insertion delay, every sink, both levels | <= 5.1 ns, in each corner's window | 2.686 to 3.042 ns (slow), 1.286 to 1.501 ns (fast, window from 1.28 ns) | make_signoff_3 |
-| Clock skew, both levels | <= 0.7 ns | 0.356 ns (slow), 0.215 ns (fast) | make_signoff_3 |
-| Top's own sinks of one clock | spread <= 0.3 ns | 0.196 ns at most (slow, shift mode) | make_signoff_3 |
-| Partition utilization | near 52% | 51.7% | make_signoff_3 |
-| Outlines | die-area goals of the limits | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze, make_signoff_3 |
-| Static IR drop | <= 1.5% each level | partition 0.093%, top 0.101%, 0.194% through both | make_signoff_3 |
-| Power at the workload | recorded | partition 44.8 mW, top 233.6 mW with its four copies | make_signoff_3 |
+| Clock `clk_core`, partition | 7.2 ns, slack >= 0 | setup +0.075 ns (slow), hold +0.033 ns (fast), SIGNOFF PASS | make_signoff_6 |
+| Clock `clk_core`, top | 7.2 ns, slack >= 0 | setup +0.0007 ns (slow, core reset recovery; worst data path +0.311 ns), hold +0.070 ns (fast), SIGNOFF PASS | make_signoff_6 |
+| Partition clock pins | in each corner's window, within 0.1 ns | 1.629 to 1.638 ns (slow, window 1.55 to 1.75), 0.742 to 0.753 ns (fast, window 0.68 to 0.82), spread 0.011 ns | make_signoff_6 |
+| Insertion delay, every sink, both levels | <= 5.1 ns, in each corner's window | 2.759 to 3.084 ns (slow, window 2.65 to 3.25), 1.264 to 1.413 ns (fast, window 1.19 to 1.55) | make_signoff_6 |
+| Flat timing across both levels | slack >= 0 | setup +0.001 ns, hold +0.207 ns (slow); hold +0.041 ns (fast) | make_signoff_6 |
+| Clock skew, both levels | <= 0.7 ns | 0.325 ns (slow), 0.149 ns (fast) | make_signoff_6 |
+| Top's own sinks of one clock | spread <= 0.3 ns | 0.194 ns at most (slow, shift mode) | make_signoff_6 |
+| Partition utilization | near 52% | 51.7% | make_signoff_6 |
+| Outlines | die-area goals of the limits | partition 1064.64 x 1065.96 um, top 4487.04 x 1338.12 um | rtl_freeze, make_signoff_6 |
+| Static IR drop | <= 1.5% each level | partition 0.093%, top 0.113%, 0.206% through both | make_signoff_6 |
+| Power at the workload | recorded | partition 44.8 mW, top 233.6 mW with its four copies | make_signoff_6 |
 | Stream throughput | >= 1.9 records a cycle | 1.9966, no record dropped | bench `test=workload` |
-| Partition cells | about 14,000 | 15,054 synthesized at `ROW_FIFO_DEPTH` 1 | make_signoff_3 (`synth_cells`); by module in runs/cell_counts_by_module.txt |
-| Top cells | about 10,000 | 18,833 synthesized; 73,728 through both levels | make_signoff_3 (`synth_cells`, `all_levels_cells`) |
-| Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 96.7% / 95% | make_signoff_3 |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 98.5%; top 99.8% / 98.0% | make_signoff_3 |
-| DRC and LVS | clean | both levels clean | make_signoff_3 |
-| Scan chains | every chain flushes | every chain of both levels flushes | make_signoff_3 |
-| Hand-off views | equal to the ones built | `rebuilt` passes at both levels | make_signoff_3 |
+| Partition cells | about 14,000 | 15,054 synthesized at `ROW_FIFO_DEPTH` 1 | make_signoff_6 (`synth_cells`); by module in runs/cell_counts_by_module.txt |
+| Top cells | about 10,000 | 18,833 synthesized; 73,728 through both levels | make_signoff_6 (`synth_cells`, `all_levels_cells`) |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 96.7% / 95% | make_signoff_6 |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 98.5%; top 99.8% / 98.0% | make_signoff_6 |
+| DRC and LVS | clean | both levels clean | make_signoff_6 |
+| Scan chains | every chain flushes | every chain of both levels flushes | make_signoff_6 |
+| Hand-off views | equal to the ones built | `rebuilt` passes at both levels | make_signoff_6 |
 
 Own checks of that run: flat timing, four-state, hold buffers (partition
-1.32%, top 2.06%), channels, TopMetal2 spacing, clock slew (197.8 ps worst)
-and IR sum pass.
+1.32%, top 1.96%), channels, TopMetal2 spacing, clock slew (192.6 ps
+worst), IR sum and the stricter antenna check (no gate over the rule at
+either level) pass.
 
 ## Open items
 
-- On release 1.0's layout, read on the hand-off SPEF of each corner (the
-  parasitics that sign-off reads), the clock table misses the fast windows
-  of that release: partitions 2 and 3 reach their pins at 0.764 and 0.745
-  ns against 0.77 ns, and the top's own registers start at 1.270 ns against
-  1.28 ns (runs/top_routed_7.rst). The figures in the table above read the
-  flow's nominal SPEF. The fast windows are now 0.68 to 0.82 ns at the pins
-  and 1.19 to 1.55 ns at the sinks, centred on sign-off's parasitics at
-  the same width, and on the working build of top_routed_8f every figure
-  meets them with the pins 0.043 ns or more inside.
-- The stricter antenna deck found 25 gate shapes over the rule in release
-  1.0's top GDS (the partition's is clean), seven of them at buffers that
-  the ECO put at partition outputs without a diode (doc/signoff_checks.rst).
-  On the working build of top_routed_7f both GDS pass it.
-- Release 1.0.1 is not cut. In make_signoff_5 (bd86d5b) the top failed
-  `electrical`: `u_output_fifo/u_sram_word0/u_macro/B_DOUT[16]` at 64.36 fF
-  against 64 fF at the slow corner, func and shift (listed in
-  `signoff/pending`). The top's ECO reports
-  capacitance and does not fail on it, and its own extraction read no miss.
-  The stricter antenna deck found two gates of the top at a cumulative
-  ratio of 251.5 against 200, at (2717.69, 98.44) and (2717.69, 100.46) um,
-  first over on Metal5; their net is not traced yet. Every other check of
-  both levels passed there, with `lock` compared and `rebuilt` passing,
-  and the clock table met every window. Earlier, the
-  clean run of 2da0d68 (runs/make_signoff_4.rst) failed `rebuilt` and
-  check-clock, and every repair round of its top ECO read the capacitance
-  27% high at the slow corner and nominal at the fast one, because
-  `adjust_rc` kept its factor across extractions; fixed since
-  (runs/top_routed_8.rst).
-- The output FIFO's read registers are not at their SRAMs' pins (review
-  finding DR6): moved there, the top no longer routed (runs/top_routed_7.rst).
+- The top's setup margin is 0.7 ps, on the recovery check of the core
+  reset at the stream relays and the packer (five endpoints within 7 ps).
+  The reset synchronizer's output reaches them through 14 repair buffers in
+  a row, six of them `sg13g2_buf_1`, and the ECO repairs setup only where
+  it is missed. A reset tree built from the synchronizer, or the ECO
+  repairing to its margin, would give it room (Specification, Timing). The
+  worst data path has +0.311 ns.
+- The fast windows of release 1.1 and later are those of release 1.0.1:
+  0.68 to 0.82 ns at the partition pins and 1.19 to 1.55 ns at the sinks,
+  centred on sign-off's parasitics at release 1.0's width. On release 1.0's
+  layout, read on those parasitics, partitions 2 and 3 reached their pins
+  at 0.764 and 0.745 ns against the old 0.77 ns (runs/top_routed_7.rst).
 - The top's ECO times func mode only.
 - Surviving mutants, each explained in doc/verification.rst (Mutant
   check): at `eoc_partition` the control mutant
@@ -113,29 +95,25 @@ and IR sum pass.
   `header_next` (not answered), two held-beat control mutants that only the
   gating bench catches, and a counter enable held high, which the
   equivalence check proves equal to release 1.0.
-- Not checked in the runs of release 1.0: the lock and DRC density.
-- Release 1.1 (clock gating) is in the RTL from the merge that follows
-  bd86d5b: 32 gates in each partition and 47 in the top's own logic
-  (doc/specification.rst, Gate list; runs/clock_gating_rtl.rst). The gated
-  RTL passes the bench and matches release 1.0 output for output in the
-  gating bench. One probe layout of the gated partition, not at the
-  pinned thread count, read 24.97 mW at the workload against 44.8 mW, but
-  missed setup by 0.091 ns and hold by 0.011 ns, and its flops sit 1.85 ns
-  behind the pin against the 1.10 to 1.40 ns of the clock plan, because
-  the tree stage did not balance the gates (runs/gated_partition_1.rst).
-  The tree stage now splits each gate into clones one level above their
-  leaf buffers. The next probe read 22.68 mW, hold met at every corner and
-  the flops' mean 1.37 ns behind the pin as the top drives it, but missed
-  setup by 0.042 ns on the pick logic, port skew (0.81 ns against 0.5 ns)
-  and clock slew (181 ps against 150 ps at the typical corner), because the
-  gated registers come 0.20 ns after the free ones and the frame summaries'
-  spread leaf groups up to 0.8 ns (runs/gated_partition_2.rst). These
-  three misses are rows of `signoff/pending`.
-  No layout of the gated top exists, views/ and every figure above belong
-  to the ungated design, and none of the review's timing, clock tree,
-  scan-chain or power rows of the gating plan is run (doc/design_review.rst,
-  Clock gating plan). Release 1.0.1 is to be cut from bd86d5b, the last
-  commit before the gated RTL.
+- Not checked: DRC density.
+- Release 1.1 (clock gating) is in the RTL of main since the merge that
+  follows bd86d5b: 32 gates in each partition and 47 in the top's own
+  logic (doc/specification.rst, Gate list; runs/clock_gating_rtl.rst). The
+  gated RTL passes the bench and matches release 1.0 output for output in
+  the gating bench. Probe layouts of the gated partition, at 4 threads and
+  not the pinned 8: gated_partition_1 and 2 (runs/gated_partition_1.rst,
+  runs/gated_partition_2.rst) missed setup, port skew and clock slew; with
+  leaf groups held to 100 um and clones to 200 um, and the partition's ECO
+  in rounds on sign-off's corners, gated_partition_3d passed every slack,
+  electrical, clocks and power item at 23.49 mW against the 33.6 mW target
+  (setup +0.006 ns, hold +0.032 ns, port skew 0.439 ns, clock slew 81 ps),
+  and 29 checks of a full sign-off run (runs/gated_partition_3.rst). The
+  gated partition's registers now sit 0.13 ns later behind its pin than
+  release 1.0's, so the top's pin window is to be derived again. No layout
+  of the gated top exists; views/ and every figure above belong to release
+  1.0.1, the review's clock-tree, boundary-hold and scan-flush rows of the
+  gating plan are not run, and its power rows only at the partition
+  (doc/design_review.rst, Clock gating plan).
 
 ## Hand-off
 
