@@ -56,7 +56,8 @@ constraints, and the four pins spread 0.011 ns at the fast corner and
 0.009 ns at the slow one (limit 0.1 ns). The top's own sinks of one clock
 spread 0.194 ns at most (shift mode, slow corner) against the 0.3 ns that
 the specification allows. The closest margin is the partition pins' at the
-fast corner, 0.062 ns inside the window's low edge. ``make check-clock``
+typical corner, 0.019 ns inside the window's low edge (1.069 ns against
+1.05 ns); every sink at the typical corner lies 0.034 ns inside its window. ``make check-clock``
 also prints each corner's reading on the flow's nominal SPEF beside it,
 not judged.
 

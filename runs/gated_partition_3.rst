@@ -18,8 +18,9 @@ Changes against gated_partition_2b
 - A gate goes onto the net two levels above its stand-in; if that net is
   full (fanout 8), one level higher, else one level lower, else onto the
   leaf net in the stand-in's place. The earlier rule climbed until it found
-  room. A first start with spans of 50 and 100 um made 325 gates and 792
-  leaf buffers; 112 gates climbed to the clock port, and every register
+  room. A first start with spans of 50 and 100 um made 325 gates (792
+  ``sg13g2_buf_4`` cells in the design after the split, against 495 at
+  100 and 200 um); 112 gates climbed to the clock port, and every register
   came out about 2.5 ns later at the tree stage (gated 5.558 ns, free
   5.897 ns mean). It was stopped during routing.
 

@@ -34,8 +34,10 @@ proc groups_of_size {items size} {
 # spans more than the limit in x or y is halved by location until it does
 # not. Leaf groups stay within 100 um and the leaf buffers under one clone
 # within 200 um. At the tree builder's own cluster diameter (50 um) and
-# 100 um, the partition got 325 gates and 792 leaf buffers, against 193
-# and 495 here and 153 and 411 without a limit.
+# 100 um, the partition got 325 gates, against 193 here (369 gate leaf
+# buffers) and 153 without a limit; its sg13g2_buf_4 cells after the split
+# (gate leaf and enable buffers and the placed design's own) numbered 792,
+# 495 and 411.
 set ::gate_leaf_span 100.0
 set ::gate_clone_span 200.0
 

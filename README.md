@@ -109,7 +109,10 @@ either level) pass.
   (setup +0.006 ns, hold +0.032 ns, port skew 0.439 ns, clock slew 81 ps),
   and 29 checks of a full sign-off run (runs/gated_partition_3.rst). The
   gated partition's registers now sit 0.13 ns later behind its pin than
-  release 1.0's, so the top's pin window is to be derived again. No layout
+  release 1.0's (mean arrival 3.222 ns from the clock source at the slow
+  corner in gated_partition_3, against 1.65 + 1.44 ns in release 1.0,
+  runs/gated_partition_2.rst), so the top's pin window is to be derived
+  again. No layout
   of the gated top exists; views/ and every figure above belong to release
   1.0.1, the review's clock-tree, boundary-hold and scan-flush rows of the
   gating plan are not run, and its power rows only at the partition
