@@ -129,7 +129,8 @@ check.
 No order is required between the two pins. ``rst_core_n`` resets the
 partitions and the top's ``clk_core`` logic, and ``m_axis_tvalid`` is low
 from the third edge after the pin falls. After release the stream starts
-with the header of the first frame that begins afterwards, numbered 0.
+with the header of the first frame whose beat 0 of row 0 is sampled at the
+third ``clk_core`` edge after ``rst_core_n`` rises, or later, numbered 0.
 ``rst_cfg_n`` resets the divider, the AXI4-Lite slave and the configuration
 registers, and ``clk_cfg`` stops and ``cfg_phase`` stays low while it acts.
 An access that meets a configuration reset gets no response, so the

@@ -108,12 +108,14 @@ rec_valid      out   1     Record stream word valid.
 rec_ready      in    1     Word accepted when high with ``rec_valid``.
 rec_data       out   32    Stream word (see Stream words).
 rec_last       out   1     High with the frame's summary word.
-cfg_select     in    1     One-cycle register request.
+cfg_select     in    1     One-cycle register request. Requests may follow in
+                           consecutive cycles.
 cfg_write      in    1     1 for a write, 0 for a read; read with ``cfg_select``.
 cfg_address    in    6     Register word address.
 cfg_wdata      in    32    Write data.
 cfg_rdata      out   32    Read data, valid in the cycle after a read request and
-                           held until the next read request.
+                           held until the next read request. A core reset clears it
+                           to 0.
 scan_enable    in    1     Scan shift enable.
 scan_in        in    4     Scan chain inputs.
 scan_out       out   4     Scan chain outputs.
@@ -124,7 +126,8 @@ Row input protocol
 
 A row is two beats in consecutive cycles, beat 0 and then beat 1, with the
 same ``row_address``. Rows may follow each other with no idle cycle. The
-matrix cannot be stalled, so there is no ready signal.
+matrix cannot be stalled, so there is no ready signal. The four row buses
+carry the same row in the same cycles.
 
 - A frame is rows 0 to 511 in order. The frame starts with beat 0 of row 0
   and ends with beat 1 of row 511.
@@ -208,7 +211,9 @@ Register map
 ------------
 
 Byte addresses on the AXI4-Lite port. Registers are 32 bits and word
-aligned; address bits 1:0 are ignored.
+aligned; address bits 1:0 are ignored. In the type column, RC means that a
+write of any value clears the counter and a read does not. A write to an RO
+register is ignored and answered OKAY.
 
 ================= =========================================================== ========
 Range             Target                                                      Clock
@@ -229,8 +234,10 @@ Address Name         Type Reset        Description
 0x008   STATUS       RO   see text     Bit 0: the core logic is in reset.
 ======= ============ ==== ============ ===========================================
 
-Top core registers, each a 32-bit counter that wraps. A write of any value
-clears the counter:
+STATUS bit 0 is 1 for a read accepted from the third ``clk_core`` edge after
+``rst_core_n`` falls to the second edge after it rises.
+
+Top core registers, each a 32-bit counter that wraps:
 
 ======= ================= ==== ===== ==================================================
 Address Name              Type Reset Counts
@@ -268,12 +275,17 @@ follows.
 ============================================ ===========================================
 Case                                         Outcome
 ============================================ ===========================================
-AXI4-Lite write and read pending at the same The write is taken first. The read then
-``clk_cfg`` edge                             returns the written value. A write counts
-                                             as pending once AWVALID is high, and AW
-                                             and W are accepted together.
+AXI4-Lite write and read both requested      At a ``clk_cfg`` edge at which the slave
+                                             is idle it chooses the write if AWVALID is
+                                             high (waiting for WVALID), else a read,
+                                             and accepts it at the next ``clk_cfg``
+                                             edge. AW and W are accepted together. A
+                                             read already chosen (ARREADY high) goes
+                                             before a write whose AWVALID rose after
+                                             that, and returns the value before it.
 Write to a counter in the cycle in which it  The counter restarts from that cycle's
-counts                                       event: it reads 1 afterwards.
+counts                                       events: it reads 1 afterwards, or 2 when
+                                             two records count at that edge.
 Read of a counter in the cycle in which it   The read returns the value before that
 counts                                       cycle's event.
 Mask write during traffic                    It applies to beats that reach the mask
@@ -281,10 +293,15 @@ Mask write during traffic                    It applies to beats that reach the 
                                              can be masked half with the old and half
                                              with the new value.
 Mask read after a write                      Returns the written value.
-Access to a clk_core register while the core SLVERR, no effect, read data 0.
-is in reset
-Core reset starts while a clk_core access is SLVERR. The target registers are at
-in flight                                    their reset values afterwards.
+Access to a clk_core register while the core SLVERR, answered at once, no effect, read
+is in reset                                  data 0.
+Core reset starts while a clk_core access is SLVERR when ``rst_core_n`` is low at
+in flight                                    any ``clk_core`` edge from the one before
+                                             the accepting edge to the one two cycles
+                                             before the edge that raises the
+                                             response, else OKAY. The target
+                                             registers are at their reset values
+                                             afterwards.
 Configuration reset starts during an access  No response. The master must be reset
                                              with ``rst_cfg_n``. A partition write that
                                              had already left the bridge takes effect;
@@ -296,3 +313,7 @@ Record and drain on the same bank pair       Cannot meet: a pair that is full or
                                              draining takes no record.
 Two records in one cycle                     They go to different lanes, in pick order.
 ============================================ ===========================================
+
+A partition counter counts at the edge after its event's edge: the stage W
+edge of a record or an end-of-frame mark, the stage M edge of a dropped row
+(specification, Partition).

@@ -62,10 +62,10 @@ Row FIFO
 
 The row FIFO holds rows that wait for the extractor: the 512 masked hit bits,
 the 64 flags, the row address and the frame parity. Its depth is the
-parameter ``ROW_FIFO_DEPTH``, planned 2 and accepted 1 to 3. A row whose
-flags are all 0 is not queued. A flagged row that arrives while the FIFO is
-full, and is not freed at the same edge, is dropped whole and counted in the
-frame's rows dropped and in ROWS_DROPPED.
+parameter ``ROW_FIFO_DEPTH``, planned 2 and accepted 1 to 3. ``eoc_top``
+builds 1. A row whose flags are all 0 is not queued. A flagged row that
+arrives while the FIFO is full, and is not freed at the same edge, is
+dropped whole and counted in the frame's rows dropped and in ROWS_DROPPED.
 
 Extractor
 ~~~~~~~~~
@@ -114,12 +114,14 @@ full       Its frame has ended. It waits to be drained.
 draining   Its words are being sent on ``rec_data``.
 ========== =================================================================
 
-A record reaching stage W is written when its pair is free (it then becomes
-filling) or filling, and fewer than 512 records of its frame were written.
-Otherwise it is dropped and counted in the frame's records dropped and in
-RECORDS_DROPPED. A pair is reserved from its frame's first write until its
-summary word is accepted, so a frame never overwrites a stored one, however
-long the output stalls.
+A record is written when its pair is free (it then becomes filling) or
+filling, and fewer than 512 records of its frame were written. Otherwise it
+is dropped and counted in the frame's records dropped and in
+RECORDS_DROPPED. Whether a record is written or dropped is decided, and its
+pair claimed, at the edge that registers it into stage W (edge 4 for a
+row's first pair, 5 for its second). A pair is reserved from its frame's
+first write until its summary word is accepted, so a frame never overwrites
+a stored one, however long the output stalls.
 
 End-of-frame mark
 ~~~~~~~~~~~~~~~~~
@@ -212,11 +214,12 @@ Configuration
 The AXI4-Lite slave and the top's configuration registers run on ``clk_cfg``.
 A bridge turns a core or partition access into a one-cycle ``clk_core``
 request (``cfg_select``, ``cfg_write``, ``cfg_address``, ``cfg_wdata``) through
-one relay for each partition, and ``cfg_rdata`` returns the same way. Every
-core and partition access is answered 5 ``clk_cfg`` cycles after it is
-accepted. Each side sees the other's reset state as a timed
-status, and the slave answers SLVERR to a core access while the core is in
-reset (interface note, Requests that meet).
+one relay for each partition, and ``cfg_rdata`` returns the same way. BVALID
+or RVALID rises at the fifth ``clk_cfg`` edge after the edge that accepts the
+access, or at that edge itself, with SLVERR, when the core is in reset there
+(from the third ``clk_core`` edge after ``rst_core_n`` falls to the second
+after it rises). The slave sees the core's reset state as a timed status
+(interface note, Requests that meet).
 
 Throughput
 ----------
@@ -265,8 +268,9 @@ core     Partitions and the top's ``clk_core`` logic. ``m_axis_tvalid`` and
          ``rec_valid`` fall, row beats are ignored, the buffers and FIFOs
          empty, counters and masks return to reset values. After release
          each partition waits for beat 0 of row 0, so the stream resumes with
-         the header of the first frame that starts after release, numbered
-         0. A packet cut by the reset has no trailer.
+         the header of the first frame whose beat 0 of row 0 is sampled at
+         the third ``clk_core`` edge after ``rst_core_n`` rises, or later,
+         numbered 0. A packet cut by the reset has no trailer.
 cfg      The divider, the AXI4-Lite slave and the top's configuration
          registers. ``clk_cfg`` stops and ``cfg_phase`` is low while it acts.
          The port accepts nothing. The ``clk_core`` logic runs on.

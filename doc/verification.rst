@@ -175,9 +175,10 @@ judge the core reset from the third edge after the pin falls. "The first
 cycle after a reset ends" is read as the cycle after the synchronized
 release. The bench's master starts its first access at the first
 ``cfg_phase`` edge after the pin rises, which puts the request at the slave
-in that cycle. In the transfer sweeps a core reset must give OKAY or SLVERR,
-with SLVERR up to the point where the response had already been sent, and
-leave the register at its reset value. A cfg reset abandons the access and
+in that cycle. The interface note (Requests that meet) gives the response
+to an access that a core reset meets. In the transfer sweeps a core reset
+must give OKAY or SLVERR, changing once from SLVERR to OKAY as the reset
+moves later, and leave the register at its reset value. A cfg reset abandons the access and
 the target must hold the old or the new value, changing once along the
 sweep, never a third value.
 
