@@ -88,7 +88,7 @@ signoff-early: early-inputs
 
 # Every target runs, so that one failure hides no other, and the count is
 # of the targets that ran.
-CI_TARGETS := signoff-function formal ci-flow signoff-early check-floorplan check-floorplan-fault \
+CI_TARGETS := signoff-function formal ci-flow signoff-early check-floorplan check-floorplan-fault check-floorplan-scan-fault \
   check-clock-fault check-pins-fault check-antenna-fault check-eco-log-fault \
   check-gates check-gates-fault check-gating-equiv check-gating-equiv-fault bench-gating bench-gating-fault
 

@@ -56,6 +56,9 @@ check-floorplan            Floorplan targets on the placed partition
 check-floorplan-top        Floorplan targets on the placed top
 check-floorplan-fault      The floorplan check on a known bad case, which
                            must fail
+check-floorplan-scan-fault The floorplan check on the placed partition with
+                           the flop behind a clock gate's enable kept out of
+                           scan, which must fail
 check-scan                 Scan flush of the final netlists of both levels
 check-scan-fault           The flush on a netlist with one chain cut, which
                            must fail
@@ -306,11 +309,14 @@ Scan
 
 Every flop is swapped for its scan twin in the floorplan hook, except the
 two reset synchronizers (``u_clock_reset/u_core_reset_sync`` and
-``u_cfg_reset_sync``, two flops each) and the toggle register that drives
-the ``clk_cfg`` gate's enable (the ``cfg_phase`` flop of
-``u_clock_reset``). ``scan_replace`` has no exclusion list, so these five
-are rebuilt as plain flops under their own names right after it. No chain
-can therefore end on a synchronizer's first stage.
+``u_clock_reset/u_cfg_reset_sync``, two flops each) and the toggle register
+that drives the ``clk_cfg`` gate's enable (``u_clock_reset/toggle_q``), all
+at the top and chosen by name. ``scan_replace`` has no exclusion list, so
+these five are rebuilt as plain flops under their own names right after
+it. No chain can therefore end on a synchronizer's first stage. The
+partition keeps no flop out of scan, and the floorplan check fails on any
+plain flop other than these five and on a count other than 5 at the top
+and 0 in the partition.
 
 After global placement the open scan flops are sorted by height into four
 bands of equal count, one for each chain, and each band is walked in

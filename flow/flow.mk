@@ -30,7 +30,7 @@ TOP_EARLY_INPUT = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: FORCE place flow handoff synth-eoc_partition floorplan-eoc_partition place-eoc_partition \
   abstract-eoc_partition synth-eoc_top floorplan-eoc_top place-eoc_top cell-counts \
-  ci-flow early-inputs check-floorplan check-floorplan-top check-floorplan-fault
+  ci-flow early-inputs check-floorplan check-floorplan-top check-floorplan-fault check-floorplan-scan-fault
 FORCE:
 
 place: place-eoc_partition place-eoc_top
@@ -354,6 +354,22 @@ check-floorplan-fault:
 	grep -q 'SRAM rows are not two R0 over two MX' $(FLOW_BUILD)/check_floorplan_fault.log
 	grep -q 'row_data\[4\] is out of column order' $(FLOW_BUILD)/check_floorplan_fault.log
 	grep '^FAIL\|^  ' $(FLOW_BUILD)/check_floorplan_fault.log
+
+# The placed partition with the flop behind a clock gate's enable rebuilt as
+# a plain flop. The partition keeps no flop out of scan.
+UNSCANNED_CASE = $(FLOW_BUILD)/floorplan_unscanned
+
+check-floorplan-scan-fault: place-eoc_partition
+	mkdir -p $(UNSCANNED_CASE)
+	$(call orfs,eoc_partition) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_unscanned/make_case.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_unscanned_case GOOD_ODB=$(PARTITION_PLACED_ODB) CASE_ODB=$(UNSCANNED_CASE)/3_place.odb
+	if $(call orfs,eoc_partition) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan_unscanned CHECK_ODB=$(UNSCANNED_CASE)/3_place.odb \
+	    > $(UNSCANNED_CASE)/check.log 2>&1; then \
+	  echo "check_floorplan passed a partition with a flop kept out of scan"; exit 1; \
+	fi
+	grep -q '^FAIL: eoc_partition floorplan, 1 problems$$' $(UNSCANNED_CASE)/check.log
+	grep '^  1 flops are not scan flops: ' $(UNSCANNED_CASE)/check.log
 
 # SCAN FLUSH
 # A pattern is shifted through every chain of the final netlists, the top

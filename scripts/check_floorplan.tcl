@@ -111,28 +111,35 @@ foreach name {scan_enable scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0
     if {[$block findBTerm $name] eq "NULL"} { fail "scan port $name is missing" }
 }
 if {$design eq "eoc_top" && [$block findBTerm scan_mode] eq "NULL"} { fail "scan port scan_mode is missing" }
-# The reset synchronizers and the clk_cfg toggle register stay plain flops.
-set gate_enables {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { lappend gate_enables [[$inst findITerm GATE] getNet] }
-}
-set plain_flops 0
+# Only the reset synchronizers and the clk_cfg toggle register of the top
+# stay plain flops, by name. The partition keeps none.
+set kept_names {*_reset_sync/* u_clock_reset/toggle_q*}
+set plain_flops {}
 set kept_flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} { incr scan_flops }
     if {[string match sg13g2_df* $master]} {
-        if {[string match *_reset_sync/* [$inst getName]] || [[$inst findITerm Q] getNet] in $gate_enables} {
+        set kept 0
+        foreach pattern $kept_names {
+            if {[string match $pattern [$inst getName]]} { set kept 1 }
+        }
+        if {$kept} {
             incr kept_flops
         } else {
-            incr plain_flops
+            lappend plain_flops [$inst getName]
         }
     }
 }
-if {$plain_flops} { fail "$plain_flops flops are not scan flops" }
+if {[llength $plain_flops]} {
+    fail "[llength $plain_flops] flops are not scan flops: [lrange [lsort $plain_flops] 0 4]"
+}
 if {!$scan_flops} { fail "no scan flops" }
-if {$design eq "eoc_top" && $kept_flops != 5} { fail "$kept_flops flops kept out of scan, not the 5 of the synchronizers and the toggle register" }
+set expected_kept [expr {$design eq "eoc_top" ? 5 : 0}]
+if {$kept_flops != $expected_kept} {
+    fail "$kept_flops flops kept out of scan, not the $expected_kept of the synchronizers and the toggle register"
+}
 
 # PARTITION FLOORPLAN
 if {$design eq "eoc_partition"} {

@@ -30,27 +30,23 @@ proc signal_pins {inst} {
 
 # FLOPS KEPT OUT OF SCAN
 # The reset synchronizers and the toggle register that drives the clk_cfg
-# gate's enable. scan_replace takes every flop, so these are rebuilt as plain
-# flops under their own names before the scan enable is joined.
+# gate's enable, by name and nothing else. scan_replace takes every flop, so
+# these are rebuilt as plain flops under their own names before the scan
+# enable is joined.
+set ::unscanned_names {*_reset_sync/* u_clock_reset/toggle_q*}
+
 proc unscanned_flops {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master] && [string match *_reset_sync/* [$inst getName]]} {
-            lappend found $inst
-        }
-        if {[string match sg13g2_*lgcp* $master]} {
-            set enable [[$inst findITerm GATE] getNet]
-            if {$enable eq "NULL"} continue
-            foreach iterm [$enable getITerms] {
-                set driver [$iterm getInst]
-                if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[$driver getMaster] getName]]} {
-                    lappend found $driver
-                }
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        foreach pattern $::unscanned_names {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+                break
             }
         }
     }
-    return [sorted_by_name [lsort -unique $found]]
+    return [sorted_by_name $found]
 }
 
 proc restore_plain_flops {} {
