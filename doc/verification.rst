@@ -161,7 +161,8 @@ Plusargs                    Checks                                              
                             held low for up to 3 ``clk_cfg`` cycles, each checked.
 +test=transfer +seed=9      Each reset alone in every cycle of a write and a read to      DR5
                             partition 3 and 0 masks, FRAMES_SENT and SCRATCH, then the
-                            first access after the reset.
+                            first access after the reset. In a cfg reset the master
+                            shows another partition's mask, which must not change.
 +test=resets +seed=10       Core, cfg and both resets of 4 cycles in mid-traffic, first   DR5
                             access after each, a long core reset with accesses inside.
 +test=resets +seed=11       As above at other points and phases.                          DR5
@@ -178,9 +179,18 @@ release. The bench's master starts its first access at the first
 in that cycle. The interface note (Requests that meet) gives the response
 to an access that a core reset meets. In the transfer sweeps a core reset
 must give OKAY or SLVERR, changing once from SLVERR to OKAY as the reset
-moves later, and leave the register at its reset value. A cfg reset abandons the access and
-the target must hold the old or the new value, changing once along the
-sweep, never a third value.
+moves later, and leave the register at its reset value. A cfg reset
+abandons the access and the target must hold the old or the new value,
+changing once along the sweep, never a third value.
+
+AXI4 lets a master in reset drive its address and data buses to any value
+while the valids are low (AMBA AXI4 specification, A3.1.2). In the cfg
+reset sweeps the bench's master then shows a column mask of another
+partition with fresh data on AWADDR, ARADDR and WDATA. Each step writes a
+known value to that mask first and reads it back after the reset, and it
+must be unchanged. The sweep must also place a ``rst_cfg_n`` fall in each
+of the two ``clk_core`` cycles between AWREADY and WREADY (or ARREADY)
+rising and the handshake edge, or the run fails.
 
 Same-cycle counter rules
 ------------------------

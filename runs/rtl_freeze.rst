@@ -103,3 +103,17 @@ Changes after the freeze
   15,998 cells instead of 15,054 and the top to 19,655 instead of 18,833,
   with the same flops. Neither outline is changed, and no layout of the
   gated RTL exists yet.
+- ``eoc_config_slave``: the slave raised AWREADY and WREADY (or ARREADY)
+  and at the next ``clk_cfg`` edge took the address and data without
+  looking at the valids. A ``rst_cfg_n`` fall in the ``clk_core`` cycle
+  that ends at that edge drops the valids at once, while the reset
+  synchronizer keeps the slave running for two more edges, so the slave
+  issued a partition write with whatever the master in reset showed on
+  AWADDR and WDATA. The transfer run, with the master in reset showing
+  another partition's mask, failed its four cfg-reset write sweeps on
+  that RTL (for example ``partition 1 COLUMN_MASK0, never addressed, reads
+  524c2719, expected 460d2e1f, cfg reset at 3``). The slave now returns to
+  idle with no effect when the valids are low in its accepting state, for
+  writes and reads to every target, and the twelve runs pass. The
+  reference patch of the gating bench was written again for the new
+  ``rtl/``.

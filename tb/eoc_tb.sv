@@ -751,6 +751,18 @@ module eoc_tb;
   bit     read_outstanding = 0;
   logic   cfg_phase_before = 0;
 
+  // The master in reset shows these on AWADDR, ARADDR and WDATA. AXI4 lets
+  // them take any value there, and the transfer run points them elsewhere.
+  logic [11:0] reset_address = ID_ADDRESS;
+  logic [31:0] reset_data = '0;
+
+  // last ready and cfg pin fall, to place a reset against the handshake
+  realtime ready_time = -1;
+  realtime cfg_fall_time = -1;
+
+  always @(posedge s_axil_awready or posedge s_axil_arready) ready_time = $realtime;
+  always @(negedge rst_cfg_n) cfg_fall_time = $realtime;
+
   // Everything the design holds under core reset is forgotten at the pin
   // edge; beats taken in the two synchronizer cycles are not judged.
   function automatic void core_reset_begin(longint fall_edge);
@@ -774,6 +786,9 @@ module eoc_tb;
     s_axil_bready = 1'b0;
     s_axil_arvalid = 1'b0;
     s_axil_rready = 1'b0;
+    s_axil_awaddr = reset_address;
+    s_axil_wdata = reset_data;
+    s_axil_araddr = reset_address;
     write_outstanding = 0;
     read_outstanding = 0;
   endfunction
@@ -1624,24 +1639,41 @@ module eoc_tb;
   // value. A cfg reset abandons the access and leaves the old or the new
   // value, changing once. The first access after the reset completes
   // normally in every case.
+  //
+  // In a cfg reset the master shows a mask of another partition and other
+  // data, which must never be written. The sweep must place the pin fall in
+  // both clk_core cycles between the ready and the handshake edge, because
+  // only there can the slave still sample the buses after the valids fell.
   task automatic transfer_sweep(bit core_kind, logic [11:0] address, bit write_kind, string name);
     string codes = "";
     int late = 0;
     bit cfg_target = address < 12'h100;
     bit mask_target = address >= 12'h400;
     bit new_seen = 0;
+    int victim_partition = mask_target ? (int'(address[9:8]) + 2) % PARTITIONS : 2;
+    int victim_index = $urandom_range(15);
+    logic [11:0] victim = partition_address(victim_partition, victim_index);
+    bit before_handshake[2] = '{0, 0};
 
     for (int offset = -1; offset < 40 && late < 3; offset++) begin
       logic [31:0] before_value = $urandom;
       logic [31:0] new_value = $urandom;
+      logic [31:0] victim_value = $urandom;
       logic [31:0] after;
       logic [1:0] response;
       longint fall_edge;
       access_t result;
       bit aborted;
 
+      if (!core_kind) begin
+        reg_write(victim, victim_value);
+        reset_address = victim;
+        do reset_data = $urandom;
+        while (reset_data == victim_value || reset_data == before_value || reset_data == new_value);
+      end
       if (mask_target || cfg_target) reg_write(address, before_value);
       else before_value = 0;
+      ready_time = -1;
       cfg_edge(aborted);
       fork
         axil_access(write_kind, address, new_value, !write_kind, address, result);
@@ -1652,6 +1684,9 @@ module eoc_tb;
         end
       join
       if (result.completed && result.end_edge < fall_edge) late++;
+      if (!core_kind && ready_time >= 0 && cfg_fall_time > ready_time &&
+          cfg_fall_time < ready_time + 2 * period_ns)
+        before_handshake[int'($floor((cfg_fall_time - ready_time) / period_ns))] = 1;
       response = write_kind ? result.bresp : result.rresp;
 
       if (core_kind) begin
@@ -1703,9 +1738,24 @@ module eoc_tb;
             fail($sformatf("%s: %08h after a read and cfg reset", name, after));
           codes = {codes, result.completed ? "C" : "A"};
         end
+
+        // mask shown in reset
+        reg_read(victim, after);
+        if (after !== victim_value)
+          fail($sformatf("%s: partition %0d COLUMN_MASK%0d, never addressed, reads %08h, expected %08h, cfg reset at %0d",
+                         name, victim_partition, victim_index, after, victim_value, offset));
       end
     end
     if (mask_target) reg_write(address, 32'hFFFF_FFFF);
+    if (!core_kind) begin
+      reg_write(victim, 32'hFFFF_FFFF);
+      reset_address = ID_ADDRESS;
+      reset_data = '0;
+      foreach (before_handshake[c])
+        if (!before_handshake[c])
+          fail($sformatf("%s: no cfg reset fell in clk_core cycle %0d of the two before the handshake edge",
+                         name, c + 1));
+    end
     $display("%-34s %s", name, codes);
   endtask
 

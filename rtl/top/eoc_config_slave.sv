@@ -117,7 +117,11 @@ module eoc_config_slave (
           s_axil_awready <= 1'b0;
           s_axil_wready  <= 1'b0;
           s_axil_arready <= 1'b0;
-          if (config_hit) begin
+          // The valids fall before the handshake only when the master is
+          // reset. The access is then dropped without any effect.
+          if (is_write ? !(s_axil_awvalid && s_axil_wvalid) : !s_axil_arvalid) begin
+            state_q <= IDLE;
+          end else if (config_hit) begin
             if (is_write && address[3:2] == 2'd1) begin
               scratch_q <= s_axil_wdata;
             end
