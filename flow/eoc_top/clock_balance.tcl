@@ -14,7 +14,7 @@ proc arrival_at {pin_name corner} {
     return [expr {[dict get $times clk_core $corner] * 1e9}]
 }
 
-# Register clock pins below a buffer, through buffers only.
+# Register clock pins below a buffer, through buffers and clock gates.
 proc sinks_below {inst} {
     set sinks {}
     set nets [list [[$inst findITerm X] getNet]]
@@ -24,6 +24,8 @@ proc sinks_below {inst} {
             if {[[$load getMaster] isBlock]} continue
             if {[is_buffer $load]} {
                 lappend nets [[$load findITerm X] getNet]
+            } elseif {[string match sg13g2_slgcp_* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm GCLK] getNet]
             } else {
                 lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
             }

@@ -229,6 +229,11 @@ proc remove_old_register_tree {cells} {
     puts "Removed [llength $cells] cells of the tree builder's register tree"
 }
 
+proc dict_get_or {dictionary args} {
+    if {[dict exists $dictionary {*}$args]} { return [dict get $dictionary {*}$args] }
+    return {}
+}
+
 proc pin_item {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list $x $y $iterm]
@@ -237,6 +242,7 @@ proc pin_item {iterm} {
 # One level of buffers over the pins, each at the centre of its group.
 # Returns the new buffers' input pins.
 proc cluster_level {pins prefix {size 8}} {
+    if {![llength $pins]} { return {} }
     set groups [groups_by_location [lmap pin $pins { pin_item $pin }] \
         [expr {([llength $pins] + $size - 1) / $size}]]
     set inputs {}
@@ -255,9 +261,12 @@ proc cluster_level {pins prefix {size 8}} {
     return $inputs
 }
 
-proc build_tap_tree {tap_net sinks prefix} {
+# A clock gate stands where a buffer one level above the leaves would, since
+# its own leaf buffers drive the registers behind it.
+proc build_tap_tree {tap_net sinks gates prefix} {
     set pins $sinks
     for {set level 0} {$level < $::tap_depth} {incr level} {
+        if {$level == $::tap_depth - 1} { lappend pins {*}$gates }
         set pins [cluster_level $pins $prefix [expr {$level == $::tap_depth - 1 ? 4 : 8}]]
     }
     if {[llength $pins] > 8} { error "[llength $pins] buffers left under [$tap_net getName]" }
@@ -296,11 +305,16 @@ proc build_register_tree {} {
     set east [[[lindex $partitions end] getBBox] xMax]
 
     lassign [old_register_tree] sinks cells
+    set cfg_gate [cfg_gate]
     set gate_pin ""
     set registers {}
+    set gates {}
     foreach iterm $sinks {
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set inst [$iterm getInst]
+        if {[$inst getName] eq $cfg_gate} {
             set gate_pin $iterm
+        } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            lappend gates $iterm
         } else {
             lappend registers $iterm
         }
@@ -334,21 +348,28 @@ proc build_register_tree {} {
     set band_width [expr {double([$core xMax] - [$core xMin]) / $::band_taps}]
     set column_height [expr {double([$core yMax] - $south) / $::column_taps}]
     set slices {}
-    foreach iterm $registers {
-        lassign [$iterm getAvgXY] found x y
-        if {$x > $east && $y > $south} {
-            set tap [expr {min($::column_taps - 1, int(($y - $south) / $column_height))}]
-            dict lappend slices [lindex $column_nets $tap] $iterm
-        } else {
-            set tap [expr {max(0, min($::band_taps - 1, int(($x - [$core xMin]) / $band_width)))}]
-            dict lappend slices [lindex $band_nets $tap] $iterm
+    foreach kind {registers gates} {
+        foreach iterm [set $kind] {
+            lassign [$iterm getAvgXY] found x y
+            if {$x > $east && $y > $south} {
+                set tap [expr {min($::column_taps - 1, int(($y - $south) / $column_height))}]
+                set tap_net [lindex $column_nets $tap]
+            } else {
+                set tap [expr {max(0, min($::band_taps - 1, int(($x - [$core xMin]) / $band_width)))}]
+                set tap_net [lindex $band_nets $tap]
+            }
+            dict set slices $tap_net $kind [concat [dict_get_or $slices $tap_net $kind] [list $iterm]]
         }
     }
+
+    # A tap's arrival is that of its registers, those behind its gates too.
     set ::clock_taps {}
     foreach tap_net [concat $band_nets $column_nets] {
         if {![dict exists $slices $tap_net]} continue
-        set pins [dict get $slices $tap_net]
-        build_tap_tree $tap_net $pins clock_leaf
+        set pins [dict_get_or $slices $tap_net registers]
+        set tap_gates [dict_get_or $slices $tap_net gates]
+        build_tap_tree $tap_net $pins $tap_gates clock_leaf
+        foreach iterm $tap_gates { lappend pins {*}[gated_registers [$iterm getInst]] }
         dict set ::clock_taps $tap_net $pins
     }
 
@@ -360,8 +381,8 @@ proc build_register_tree {} {
     $gate_pin connect [[$block findBTerm clk_core] getNet]
     set ::clock_register_root $root
     set ::clock_band_root $band_root
-    puts [format "Register tree: %d sinks under %d band taps and %d column taps" [llength $registers] \
-        [llength $band_nets] [llength $column_nets]]
+    puts [format "Register tree: %d sinks and %d clock gates under %d band taps and %d column taps" \
+        [llength $registers] [llength $gates] [llength $band_nets] [llength $column_nets]]
 }
 
 # Pads as pad_latency adds them, then the last one taken out again if the
@@ -427,6 +448,72 @@ proc trim_tap {tap_net target} {
     }
     foreach inst $buffers { $inst swapMaster [[ord::get_db] findMaster $best] }
     return $best
+}
+
+# LEAF BALANCE
+# A register behind a clock gate passes the gate and a sg13g2_buf_4 leaf
+# where a free one passes two sg13g2_buf_16 levels. In the first gated top
+# the gated registers came out 0.08 ns later on average and up to 0.16 ns
+# later than the free ones, and the own registers spread 0.47 ns on the
+# global routes. In each tap, free leaves more than half a pad earlier than
+# the median of the tap's gated leaves get a pad ahead of their buffer.
+proc tap_leaves {tap_net} {
+    set leaves {}
+    set nets [list $tap_net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set registers {}
+        foreach iterm [loads_of [lindex $nets $index]] {
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} continue
+            if {[is_buffer $load]} {
+                lappend nets [[$load findITerm X] getNet]
+            } elseif {[string match sg13g2_slgcp_* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm GCLK] getNet]
+            } else {
+                lappend registers $iterm
+            }
+        }
+        if {[llength $registers]} { lappend leaves [lindex $nets $index] $registers }
+    }
+    return $leaves
+}
+
+proc pins_arrival {iterms} {
+    return [mean_of [lmap iterm $iterms { slow_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]]
+}
+
+proc balance_leaves {} {
+    sta::worst_slack_cmd max
+    set padded 0
+    set leaf_count 0
+    dict for {tap_net pins} $::clock_taps {
+        set gated {}
+        set free {}
+        foreach {net registers} [tap_leaves $tap_net] {
+            set driver [driver_of $net]
+            set upstream [driver_of [input_net $driver]]
+            set arrival [pins_arrival $registers]
+            if {$upstream ne "NULL" && [string match sg13g2_slgcp_* [[$upstream getMaster] getName]]} {
+                lappend gated $arrival
+            } else {
+                lappend free [list $driver $arrival]
+            }
+            incr leaf_count
+        }
+        if {![llength $gated]} continue
+        set values [lsort -real $gated]
+        set target [lindex $values [expr {[llength $values] / 2}]]
+        foreach item $free {
+            lassign $item driver arrival
+            if {$target - $arrival <= 0.06} continue
+            set pin [$driver findITerm A]
+            lassign [$pin getAvgXY] found x y
+            insert_clock_pad [$pin getNet] [list $pin] clock_pad_[incr ::clock_pad_count] $x $y
+            incr padded
+        }
+    }
+    estimate_parasitics -placement
+    puts "Leaf balance: $padded of $leaf_count leaves padded"
 }
 
 # The band's H is shorter than the column's branch, so the band is padded
@@ -496,8 +583,9 @@ proc slow_pin_window {} {
 # slow arrival is therefore rebuilt from clk_core at the gate's input, the
 # gate's own delay and the part of clk_cfg below the gate.
 proc cfg_gate {} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { return [$inst getName] }
+    foreach inst [sorted_insts sg13g2_slgcp_*] {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL" && [$output getName] eq "clk_cfg"} { return [$inst getName] }
     }
     error "no clk_cfg gate"
 }

@@ -15,7 +15,10 @@ split_clock_fanout
 hang_sram_clocks branch
 estimate_parasitics -placement
 
-# TAP BALANCE
+# LEAF AND TAP BALANCE
+gated_and_free_arrival
+balance_leaves
+gated_and_free_arrival
 balance_taps
 
 # REGISTERS AGAINST PARTITION FLOPS

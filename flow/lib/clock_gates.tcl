@@ -14,8 +14,15 @@
 set ::gate_leaf_buffer sg13g2_buf_4
 set ::gate_leaves 2
 
+# The top's clk_cfg gate makes a clock of its own and stays as it is.
 proc clock_gate_insts {} {
-    return [sorted_insts sg13g2_slgcp_*]
+    set gates {}
+    foreach inst [sorted_insts sg13g2_slgcp_*] {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL" && [$output getName] eq "clk_cfg"} continue
+        lappend gates $inst
+    }
+    return $gates
 }
 
 proc pin_location {iterm} {

@@ -1,0 +1,2 @@
+# CLOCK GATES
+split_clock_gates
