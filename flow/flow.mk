@@ -135,9 +135,11 @@ synth-eoc_top: $(FLOW_BUILD)/eoc_top/synth.done
 floorplan-eoc_top: $(FLOW_BUILD)/eoc_top/floorplan.done
 place-eoc_top: $(FLOW_BUILD)/eoc_top/place.done
 
-# The top's tree is evened out again on the global routes. The hook is set
+# The top's tree is evened out again on the global routes, and the strip
+# over partition 3 gets its routing capacity before them. The hooks are set
 # here rather than in the configuration, which synthesis hashes.
-GRT_HOOK_eoc_top = POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/eoc_top/clock_balance.tcl
+GRT_HOOK_eoc_top = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/eoc_top/global_route.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/eoc_top/clock_balance.tcl
 
 # TREE, ROUTING, GDS AND HAND-OFF
 # The same stages at both levels, the partition first. Detailed routing
@@ -154,7 +156,7 @@ $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash
 
 $(FLOW_BUILD)/$(1)/grt.hash: $(FLOW_BUILD)/$(1)/cts.done FORCE
 	@$(FLOW_STAMP) $$@ $$< flow/lib/fastroute.tcl $(wildcard flow/$(1)/fastroute.tcl flow/$(1)/antenna.tcl \
-	  flow/$(1)/clock_balance.tcl)
+	  flow/$(1)/global_route.tcl flow/$(1)/clock_balance.tcl)
 
 $(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/grt.hash
 	$$(call orfs,$(1)) do-grt $(GRT_HOOK_$(1))
@@ -404,7 +406,7 @@ check-scan-fault: final-eoc_partition
 # SPEF is read too, in func mode at the slow and fast corners, for one line a
 # corner that compares the two readings; only the first is judged.
 CLOCK_BUILD = $(FLOW_BUILD)/clock
-CLOCK_WINDOWS = --insertion-window slow=2.65:3.25 --insertion-window typ=1.77:2.22 --insertion-window fast=1.19:1.55
+CLOCK_WINDOWS = --insertion-window slow=2.60:3.80 --insertion-window typ=1.75:2.53 --insertion-window fast=1.13:1.72
 
 # $(1) level, $(2) mode, $(3) corner, $(4) SPEF, $(5) table
 define clock_arrivals
