@@ -53,6 +53,12 @@ gated_partition_2a, ECO      eoc_partition ECO       -0.486   n/a      n/a      
 gated_partition_2b           eoc_partition sign-off  -0.042   -0.042   +0.031    0         n/a   363,573
 gated_partition_3            eoc_partition sign-off  -0.014   -0.014   +0.032    0         n/a   356,339
 gated_partition_3d           eoc_partition sign-off  +0.006   0        +0.032    0         n/a   n/a
+gated_partition_4a, tree     eoc_partition tree      n/a      n/a      n/a       n/a       n/a   n/a
+gated_partition_4b, tree     eoc_partition tree      n/a      n/a      n/a       n/a       n/a   n/a
+gated_main_1                 eoc_partition sign-off  +0.018   0        +0.032    0         0     358,450
+gated_main_1, first grt      eoc_top       grt       stopped  n/a      n/a       7         n/a   n/a
+gated_main_1, grt 0.2/0.05   eoc_top       grt       stopped  n/a      n/a       1         n/a   n/a
+gated_main_1, global route   eoc_top       grt       +0.030   0        -0.058    0         n/a   414,237
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -70,7 +76,10 @@ only), gated_partition_1.rst (the first gated partition layout, a probe),
 gated_partition_2.rst (the tree stage's handling of the gates,
 gated_partition_2a and 2b, probes at 4 threads), gated_partition_3.rst
 (span limits under the gates and the partition ECO in rounds, 3 to 3d,
-probes at 4 threads). The ECO rows of top_routed_4, top_routed_5,
+probes at 4 threads), gated_partition_4.rst (two tree-stage probes against
+the late gated registers, 4a and 4b), gated_main_1.rst (main with the
+gated RTL, the configuration slave's handshake mend and scan by name, both
+levels from an empty build folder). The ECO rows of top_routed_4, top_routed_5,
 top_routed_8 and top_routed_9 are the ECO's own scaled extraction after
 its last round. The top's setup of make_signoff_6 is +0.0007 ns (a reset
 recovery check). The gated_partition rows are of the gated RTL on main.

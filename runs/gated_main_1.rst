@@ -1,0 +1,112 @@
+Main with the gated RTL, both levels
+====================================
+
+One layout of main from an empty build folder at 8 flow threads: the
+clock-gated RTL of release 1.1, the configuration slave that takes a
+request only at a handshake, and scan chains that leave out only the
+named registers (the two reset synchronizers and the ``clk_cfg`` toggle
+register). The build folder is the working build under ``/var/cache``,
+and each stage ran from the files committed at the time. The partition
+ran from synthesis to its hand-off views in one pass. The top was
+synthesized with the mended slave and ran to global routing three times,
+changing only the global-route hook between them.
+
+Scan
+----
+
+The partition's floorplan log names no flop kept out of scan, and 3,059
+flops take the scan enable (3,058 before, with the end-of-frame mark flop
+``u_extractor/pick_mark`` left out). The top keeps exactly its five::
+
+    Kept out of scan: u_clock_reset/toggle_q$_DFF_PN0_ (sg13g2_dfrbpq_1)
+    Kept out of scan: u_clock_reset/u_cfg_reset_sync/first_q$_DFF_P_ (sg13g2_dfrbpq_1)
+    Kept out of scan: u_clock_reset/u_cfg_reset_sync/second_q$_DFF_P_ (sg13g2_dfrbpq_1)
+    Kept out of scan: u_clock_reset/u_core_reset_sync/first_q$_DFF_P_ (sg13g2_dfrbpq_1)
+    Kept out of scan: u_clock_reset/u_core_reset_sync/second_q$_DFF_P_ (sg13g2_dfrbpq_1)
+    Scan enable joined to 3311 flops
+
+``make check-floorplan`` passes on the placed partition, and its new case
+(``check-floorplan-scan-fault``, the mark flop rebuilt as a plain flop that
+drives the frame gate) fails with ``1 flops are not scan flops:
+{u_extractor/pick_mark$_DFF_PN0_}``. The check as it stood before passed
+that case.
+
+Partition
+---------
+
+192 gates after the split. Flow: setup +0.104 ns and hold +0.030 ns after
+the tree, +0.267 ns and +0.025 ns in the final report. The ECO took two
+rounds (round 1 left slew and setup misses, setup -0.082 ns at its
+extraction; after round 2 setup +0.031 ns and hold +0.032 ns). A full
+``signoff`` run on the final layout (``build/signoff-pre/eoc_partition``,
+before the hand-off views were committed) passed 28 checks, DRC, LVS,
+gate-level simulation, equivalence, mutants and the power goal among them:
+
+================================ ============== ==============
+Figure (sign-off)                Release 1.0.1  gated_main_1
+================================ ============== ==============
+Power at the workload (mW)       44.8           23.78
+Clock network (mW)               23.3           12.08
+Sequential (mW)                  18.2           7.63
+Setup, func, slow (ns)           +0.075         +0.018
+Hold, both modes, fast (ns)      +0.033         +0.032
+Cell area (um2)                  363,834        358,446
+Utilization                      51.7%          51.2%
+Static IR drop                   0.093%         0.137%
+Clock slew (ps)                                 115.1
+Port skew, slow (ns)                            0.519
+Clock skew (ns, figure only)     0.389          0.842
+Mutants caught, all / control    100% / 95%     93.3% / 95%
+================================ ============== ==============
+
+It failed ``clocks`` and ``rebuilt`` and left ``record`` open::
+
+    fail port_skew/func/slow_1p08V_125C/clk_core: 0.51868 ns (at most 0.5),
+        u_row_input/low_bits[191]$_DFFE_PN0P_/CLK at 3.754, mean 3.235;
+        7 of 3063 port registers over
+
+The held beat 0 of the row input (``low_bits``) is a gated bank whose
+registers take row pins, and its latest register lies 0.519 ns after the
+mean. gated_partition_3d, a probe of the same flow at 4 threads, had
+0.439 ns. ``rebuilt`` compares with views/, which still holds release
+1.0.1's views.
+
+The partition's timing views put its flops 1.08 to 1.92 ns behind the pin
+at the slow corner (0.70 to 1.21 typical, 0.49 to 0.81 fast), against
+1.13 to 1.36 ns in release 1.0.1. That spread alone exceeds the skew limit
+of 0.7 ns through both levels. The clock windows of the specification
+(Clocking) were derived again from these views before the top's clock
+table was read. Two probes at the tree stage against the late gated
+registers did not narrow it (runs/gated_partition_4.rst).
+
+Top
+---
+
+164 gates after the split. The tree stage put 172 of 491 leaves behind a
+pad (leaf balance): gated registers 2.505 to 3.070 ns (mean 2.716 ns) and
+free ones 2.425 to 2.640 ns (mean 2.527 ns) before it, free ones 2.469 to
+2.769 ns (mean 2.626 ns) after it, at the placement estimate before the
+trunk's pads. Flow: setup -0.074 ns at placement, -0.086 ns after the
+tree (hold repaired at global routing).
+
+Global routing stopped twice on overflow in the strip over partition 3,
+where the stream buffer's outputs run east along the north edge to the
+pins at the north-east corner:
+
+================================== ============================== =========
+Reserve in global routing          Result                         Overflow
+================================== ============================== =========
+Floorplan's (Metal3 0.25, above    GRT-0116, Metal3 2, Metal5 5   7
+0.1)
+Region adjustment 0 on the strip   capacity of the gcells         6
+                                   unchanged, GRT-0116
+Metal3 0.2, above 0.05             GRT-0116, Metal5 1             1
+Metal3 0.2, above 0                routed                         0
+================================== ============================== =========
+
+At the last, global routing read setup +0.030 ns and hold -0.058 ns (slow)
+in the flow's report, and the own registers on the global routes at 3.111
+to 3.655 ns at the slow corner (spread 0.544 ns) and 1.457 to 1.665 ns at
+the fast one, with the partition pins at 1.501 to 1.530 ns. Detailed
+routing with the smaller reserve took about 50 minutes to its first clean
+pass, against about 20 in release 1.0.1.

@@ -25,6 +25,20 @@ later changes recorded under its rules (runs/rtl_freeze.rst); release 1.0.1
 changes no RTL. Since the release line left bd86d5b, main also carries the clock
 gating RTL of release 1.1, which no release holds yet (Open items).
 
+Main differs from release 1.0.1 in three ways that change what is laid out:
+the clock gating RTL; a configuration slave that takes a request only at an
+AXI4 handshake, so that a `rst_cfg_n` fall between READY and the handshake
+edge leaves every register as it was (runs/rtl_freeze.rst); and scan chains
+that leave out only the two reset synchronizers and the `clk_cfg` toggle
+register, chosen by name, where the gated partition had also lost its
+end-of-frame mark flop (implementation note, Scan). Main is laid out once
+from an empty build folder as run gated_main_1 (runs/gated_main_1.rst). It
+is **not signed off**: the partition's sign-off fails its port skew
+(0.519 ns against 0.5 ns) and the gated partition's flops alone spread
+0.84 ns at the slow corner against the skew limit of 0.7 ns (Open items).
+The figures of the table below are release 1.0.1's unless gated_main_1 is
+named.
+
 Release 1.0.1 against 1.0: the clock table is read on the hand-off SPEF of
 each corner and the partitions' fast pin window is centred on those
 parasitics at the same width (doc/specification.rst, Clocking); the
@@ -76,9 +90,10 @@ either level) pass.
   it is missed. A reset tree built from the synchronizer, or the ECO
   repairing to its margin, would give it room (Specification, Timing). The
   worst data path has +0.311 ns.
-- The fast windows of release 1.1 and later are those of release 1.0.1:
-  0.68 to 0.82 ns at the partition pins and 1.19 to 1.55 ns at the sinks,
-  centred on sign-off's parasitics at release 1.0's width. On release 1.0's
+- The fast pin window of release 1.1 and later is that of release 1.0.1,
+  0.68 to 0.82 ns, centred on sign-off's parasitics at release 1.0's width
+  (the sink windows follow from the partition's views, Specification,
+  Clocking). On release 1.0's
   layout, read on those parasitics, partitions 2 and 3 reached their pins
   at 0.764 and 0.745 ns against the old 0.77 ns (runs/top_routed_7.rst).
 - The top's ECO times func mode only.
@@ -100,23 +115,39 @@ either level) pass.
   follows bd86d5b: 32 gates in each partition and 47 in the top's own
   logic (doc/specification.rst, Gate list; runs/clock_gating_rtl.rst). The
   gated RTL passes the bench and matches release 1.0 output for output in
-  the gating bench. Probe layouts of the gated partition, at 4 threads and
-  not the pinned 8: gated_partition_1 and 2 (runs/gated_partition_1.rst,
-  runs/gated_partition_2.rst) missed setup, port skew and clock slew; with
-  leaf groups held to 100 um and clones to 200 um, and the partition's ECO
-  in rounds on sign-off's corners, gated_partition_3d passed every slack,
-  electrical, clocks and power item at 23.49 mW against the 33.6 mW target
-  (setup +0.006 ns, hold +0.032 ns, port skew 0.439 ns, clock slew 81 ps),
-  and 29 checks of a full sign-off run (runs/gated_partition_3.rst). The
-  gated partition's registers now sit 0.13 ns later behind its pin than
-  release 1.0's (mean arrival 3.222 ns from the clock source at the slow
-  corner in gated_partition_3, against 1.65 + 1.44 ns in release 1.0,
-  runs/gated_partition_2.rst), so the top's pin window is to be derived
-  again. No layout
-  of the gated top exists; views/ and every figure above belong to release
-  1.0.1, the review's clock-tree, boundary-hold and scan-flush rows of the
-  gating plan are not run, and its power rows only at the partition
-  (doc/design_review.rst, Clock gating plan).
+  the gating bench. Earlier probes of the gated partition at 4 threads are
+  gated_partition_1 to 3 (runs/gated_partition_1.rst to
+  runs/gated_partition_3.rst).
+- gated_main_1 (runs/gated_main_1.rst), the one layout of main at the
+  pinned 8 threads. The partition is routed with its hand-off views and
+  reads 23.78 mW at the workload against the 33.6 mW target (44.8 mW in
+  release 1.0.1), setup +0.018 ns and hold +0.032 ns. Its sign-off run
+  passed 28 checks (DRC, LVS, equivalence, gate-level simulation, mutants,
+  power and IR among them) and failed two:
+  - `clocks`: port skew 0.519 ns against 0.5 ns at the slow corner, on the
+    gated held beat 0 of the row input (`u_row_input/low_bits[191]` at
+    3.754 ns against a mean of 3.235 ns, 7 of 3,063 port registers over).
+    It stands in signoff/pending.
+  - `rebuilt`: views/ still holds release 1.0.1's views, because the top
+    of gated_main_1 has no hand-off yet.
+- The gated partition's timing views put its flops 1.08 to 1.92 ns behind
+  its clock pin at the slow corner, against 1.13 to 1.36 ns in release
+  1.0.1. That spread of 0.84 ns alone exceeds the skew limit of 0.7 ns
+  through both levels. The late registers sit behind gates that stand near
+  the leaves of the tree builder's tree, and a gate with its `sg13g2_buf_4`
+  leaf takes 0.46 to 0.59 ns. Hanging the gates by arrival, and padding
+  the early leaves, did not narrow it at the tree stage (probes 4a and 4b,
+  runs/gated_partition_4.rst). The specification's clock windows were
+  derived again from these views (Clocking); the skew limit was not
+  changed.
+- The top of gated_main_1 was routed after its global routing had been
+  given more capacity on Metal3 and above (the gated stream buffer spread
+  into the strip over partition 3 and overflowed 7 gcell edges there). Its
+  own registers spread 0.544 ns on the global routes against the 0.3 ns
+  that the specification allows. Its ECO, final report, hand-off views,
+  clock table, sign-off runs and the own checks had not run when this
+  state was recorded; `make signoff` in the same build continues from its
+  last finished stage.
 
 ## Hand-off
 
@@ -169,7 +200,8 @@ and the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`, cells and SRAMs).
 `make test` runs `signoff` for lock, design, bench, mutants and coverage at
 both levels, the proofs, the partition's flow through placement with its
 constraint, placement, macro and supply checks, the floorplan check and
-its failing case, `signoff --early` at both levels, and the gate list check
+its two failing cases (a bad floorplan, and a flop behind a clock gate's
+enable kept out of scan), `signoff --early` at both levels, and the gate list check
 and gating bench with their failing cases.
 
 `build/` holds every result and may be a link to a folder elsewhere. A
