@@ -123,7 +123,8 @@ Settings by stage, shared by both levels (``flow/common.mk``):
 - Global routing uses layer adjustments of 0.65 on Metal2, 0.5 on Metal3
   and 0.15 above in the partition, and 0.3, 0.25 and 0.1 at the top (see
   Routing). The adjustments are set at the floorplan, so the routability
-  driven placement sees them too. Antennas are repaired with diodes after
+  driven placement sees them too. The top's global routing itself keeps
+  0.2 on Metal3 and nothing above. Antennas are repaired with diodes after
   global routing and again after detailed routing, up to five rounds each.
 - Repair keeps 30% margin on slew and capacitance and 0.1 ns on setup,
   because the routed wires came out more loaded than the global route's
@@ -466,6 +467,15 @@ The plan of the specification, Clocking, is met as follows.
   of at most eight, cut by location across the longer side of each group,
   so that every register is the same number of buffers from the root. The
   row-buffer strip holds no clock sink.
+- The top's clock gates are split before the tree as the partition's are,
+  and the ``clk_cfg`` gate, found by its output net, is left out. Each
+  gate clone takes the place of a buffer one level above the leaves in the
+  tap of its location, so that the gate and its ``sg13g2_buf_4`` leaf stand
+  for two levels of the free tree. They take longer, so in each tap every
+  free leaf more than 0.06 ns earlier than the median gated leaf gets an
+  ``sg13g2_buf_2`` pad ahead of its buffer. In gated_main_1 the 47 gates of
+  the RTL became 164, 172 of 491 leaves got a pad, and the own registers
+  still spread 0.544 ns on the global routes at the slow corner.
 - The taps then differ mainly by their number of sinks, from 42 to 361,
   about 0.14 ns from the lightest to the busiest at the placement estimate
   (the tree stage's log, top_routed_3). The band is padded at its root
@@ -595,7 +605,13 @@ overflowed by 3,071 gcell edges (2,560 on Metal3), all of them over and
 beside partition 3 and in the column east of it, where the output FIFO's
 buses climb to the stream's output stage at the north-east corner. The top
 therefore keeps 0.3 on Metal2, 0.25 on Metal3 and 0.1 above, which routed
-without overflow.
+without overflow. With the gated RTL the stream buffer spread into the
+strip over partition 3, and its outputs overflowed 7 gcell edges on
+Metal3 and Metal5 along the north edge there (gated_main_1). A region
+adjustment over the strip did not change those gcells' capacity, so the
+top's pre-global-route hook (``flow/eoc_top/global_route.tcl``) sets 0.2 on
+Metal3 and nothing above, which routed without overflow. Detailed routing
+then took about 50 minutes to its first clean pass, against about 20.
 
 The top's clock nets route on Metal4 and up, so that every horizontal run
 of the trunk and the register tree lies on Metal5. Free to take Metal3 as
