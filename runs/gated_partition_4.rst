@@ -1,5 +1,5 @@
-Gated partition: two tree probes against the late gated registers
-=================================================================
+Gated partition: tree probes against the late gated registers
+=============================================================
 
 The gated partition of gated_main_1 came out with timing views that put
 its flops 1.08 to 1.92 ns behind its clock pin at the slow corner, 0.84 ns
@@ -17,8 +17,8 @@ registers' own arrival, then takes 0.19 to 0.31 ns through the gate and
 A gate hung two levels above its stand-in's leaf therefore stands near the
 leaves, because the tree builder's levels close to the leaves are short.
 
-Both probes ran the tree stage only, from gated_main_1's placement, in a
-copy of the checkout at 5 threads, and neither change is in the flow.
+Each probe ran the tree stage only, from gated_main_1's placement, in a
+copy of the checkout at 5 threads, and none of the changes is in the flow.
 
 Probe 4a: gates hung by arrival
 -------------------------------
@@ -53,13 +53,40 @@ leaves. All registers then lay at 3.243 to 3.937 ns against 2.999 to
 3.716 ns, a spread of 0.69 ns against 0.72 ns. The late leaves moved by
 0.22 ns as well, so the pads do not reach the cause.
 
+Probes 4c and 4d: one leaf buffer under each gate
+--------------------------------------------------
+
+Each gate clone drove one leaf buffer instead of two (``::gate_leaves``
+1), an ``sg13g2_buf_8`` in 4c and an ``sg13g2_buf_16`` in 4d instead of an
+``sg13g2_buf_4``. Both split the 32 gates of the RTL into 372.
+
+================================ ============== ============== ==============
+Tree stage, slow corner (ns)     gated_main_1   Probe 4c       Probe 4d
+================================ ============== ============== ==============
+Gated registers                  3.004 to 3.716 2.950 to 3.546 2.994 to 3.591
+Free registers                   2.999 to 3.353 3.028 to 3.403 3.026 to 3.403
+All registers, spread            0.717          0.596          0.597
+SRAM lead, at most               0.287          0.144          0.183
+Setup / hold, flow (ns)          +0.104 /       +0.115 /       +0.128 /
+                                 +0.030         +0.026         +0.027
+Cell area (um2)                  356,239        370,147        378,101
+================================ ============== ============== ==============
+
+The gate drives one leaf input, and the larger leaf drives its group
+faster, so the latest gated registers came 0.17 ns earlier in 4c. The
+``sg13g2_buf_16`` leaf of 4d loads the gate more and gains nothing. In
+gated_main_1 the routed views read the spread 0.12 ns wider than the tree
+stage (0.84 against 0.72 ns), so 4c would come to about 0.72 ns routed,
+still at the limit.
+
 Result
 ------
 
-Neither probe narrows the gated partition's spread enough to meet the
-skew limit, and the flow of gated_main_1 is unchanged by them. The late
-registers sit behind gates that stand near the leaves and drive their leaf
-buffers over up to 100 um, so the next step is the gate's own path: gate
-clones that each drive one leaf buffer, and leaf buffers sized for their
-group, so that a gate and its leaf take about what two levels of the free
-tree take.
+None of the probes narrows the gated partition's spread enough to meet
+the skew limit with margin, and the flow of gated_main_1 is unchanged by
+them. One leaf buffer under each gate (4c) comes nearest. The late
+registers sit behind gates that stand near the leaves of the tree
+builder's tree, so a gate and its leaf must take no more than the free
+tree's last levels: 4c combined with a gate hung one level higher only
+where its branch arrives late is the next step to try, judged at the tree
+stage and then routed.

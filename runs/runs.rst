@@ -55,6 +55,8 @@ gated_partition_3            eoc_partition sign-off  -0.014   -0.014   +0.032   
 gated_partition_3d           eoc_partition sign-off  +0.006   0        +0.032    0         n/a   n/a
 gated_partition_4a, tree     eoc_partition tree      n/a      n/a      n/a       n/a       n/a   n/a
 gated_partition_4b, tree     eoc_partition tree      n/a      n/a      n/a       n/a       n/a   n/a
+gated_partition_4c, tree     eoc_partition tree      +0.115   0        +0.026    n/a       n/a   370,147
+gated_partition_4d, tree     eoc_partition tree      +0.128   0        +0.027    n/a       n/a   378,101
 gated_main_1                 eoc_partition sign-off  +0.018   0        +0.032    0         0     358,450
 gated_main_1, first grt      eoc_top       grt       stopped  n/a      n/a       7         n/a   n/a
 gated_main_1, grt 0.2/0.05   eoc_top       grt       stopped  n/a      n/a       1         n/a   n/a
@@ -77,7 +79,7 @@ gated_partition_2.rst (the tree stage's handling of the gates,
 gated_partition_2a and 2b, probes at 4 threads), gated_partition_3.rst
 (span limits under the gates and the partition ECO in rounds, 3 to 3d,
 probes at 4 threads), gated_partition_4.rst (two tree-stage probes against
-the late gated registers, 4a and 4b), gated_main_1.rst (main with the
+the late gated registers, 4a to 4d), gated_main_1.rst (main with the
 gated RTL, the configuration slave's handshake mend and scan by name, both
 levels from an empty build folder). The ECO rows of top_routed_4, top_routed_5,
 top_routed_8 and top_routed_9 are the ECO's own scaled extraction after

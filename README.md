@@ -136,8 +136,10 @@ either level) pass.
   through both levels. The late registers sit behind gates that stand near
   the leaves of the tree builder's tree, and a gate with its `sg13g2_buf_4`
   leaf takes 0.46 to 0.59 ns. Hanging the gates by arrival, and padding
-  the early leaves, did not narrow it at the tree stage (probes 4a and 4b,
-  runs/gated_partition_4.rst). The specification's clock windows were
+  the early leaves, did not narrow it at the tree stage; one
+  `sg13g2_buf_8` leaf under each gate clone brought the tree stage's
+  spread from 0.72 to 0.60 ns (probes 4a to 4d,
+  runs/gated_partition_4.rst), which is not yet in the flow. The specification's clock windows were
   derived again from these views (Clocking); the skew limit was not
   changed.
 - The top of gated_main_1 was routed after its global routing had been
