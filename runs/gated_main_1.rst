@@ -110,3 +110,34 @@ to 3.655 ns at the slow corner (spread 0.544 ns) and 1.457 to 1.665 ns at
 the fast one, with the partition pins at 1.501 to 1.530 ns. Detailed
 routing with the smaller reserve took about 50 minutes to its first clean
 pass, against about 20 in release 1.0.1.
+
+The ECO read setup -0.604 ns and hold -0.004 ns at its extraction before
+repair. The worst path runs from ``scan_enable`` to the scan enable of
+``u_packer/beat_data[60]`` through a chain of ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` repeaters that placement's repair had left on the
+enable's tree (1.39 ns in ``fanout13762`` alone). Its own registers were at
+3.294 ns and the ``clk_cfg`` registers at 3.357 ns, with the partition pins
+at 1.612 to 1.654 ns. In round 1, at the placement estimate under the
+extracted parasitics, ``repair_design`` found 241 slew misses, resized 150
+cells and inserted 76 buffers on 105 nets, which took the worst setup to
+-0.050 ns; ``repair_timing`` resized two cells to +0.231 ns and inserted 45
+hold buffers to +0.080 ns (from -0.004 ns, mostly at the two-port SRAMs'
+inputs). Detailed placement then moved a cell by up to 3,125 sites and 396
+rows, which the next run must look at. The round routed every signal wire
+again (about 40 minutes to a clean pass) and repaired 137 antenna
+violations. The incremental global route after that
+antenna repair took its double-spacing rule off three clock nets to reduce
+congestion (GRT-0273 on ``clock_trunk_arm1_2_net``,
+``clock_band_e_1_net`` and ``clock_column_feed_1_net``). The run was
+still in that step when this record was written, so the ECO's result, the
+final report, the hand-off views, the clock table, the top's sign-off run
+and the own checks of both levels are not part of this run.
+
+Not run
+-------
+
+- A clean ``make signoff`` from a fresh clone.
+- The top's ECO to its end, its final stage and hand-off, ``make
+  check-clock``, ``make handoff-tables``, ``make views``, sign-off of the
+  top, ``make check-scan``, the own checks and ``make report-paths``.
+- The partition's sign-off with committed views and ``--record``.

@@ -146,10 +146,13 @@ either level) pass.
   given more capacity on Metal3 and above (the gated stream buffer spread
   into the strip over partition 3 and overflowed 7 gcell edges there). Its
   own registers spread 0.544 ns on the global routes against the 0.3 ns
-  that the specification allows. Its ECO, final report, hand-off views,
-  clock table, sign-off runs and the own checks had not run when this
-  state was recorded; `make signoff` in the same build continues from its
-  last finished stage.
+  that the specification allows. Its ECO read setup -0.604 ns at its
+  extraction (`scan_enable` through a chain of `sg13g2_buf_1` repeaters)
+  and repaired it to +0.231 ns at its estimate in the first round, and was
+  still routing that round when this state was recorded. The ECO's end,
+  the final report, hand-off views, clock table, the top's sign-off run and
+  the own checks have not run; `make signoff` in the same build continues
+  from the last finished stage (the top's detailed route).
 
 ## Hand-off
 
