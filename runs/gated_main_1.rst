@@ -126,10 +126,13 @@ inputs). Detailed placement then moved a cell by up to 3,125 sites and 396
 rows, which the next run must look at. The round routed every signal wire
 again (about 40 minutes to a clean pass) and repaired 137 antenna
 violations. The incremental global route after that
-antenna repair took its double-spacing rule off three clock nets to reduce
-congestion (GRT-0273 on ``clock_trunk_arm1_2_net``,
-``clock_band_e_1_net`` and ``clock_column_feed_1_net``). The run was
-still in that step when this record was written, so the ECO's result, the
+antenna repair ran for more than 30 minutes and took the double-spacing
+rule off five clock nets to reduce congestion (GRT-0273 on
+``clock_band_e_1_net``, ``clock_trunk_arm1_2_net``,
+``clock_column_feed_1_net``, ``clock_band_root_net`` and
+``clock_band_e_w_w_1_net``), so the smaller reserve of the top's global
+routing also costs the clock its spacing. The run was still in that step
+when this record was written, so the ECO's result, the
 final report, the hand-off views, the clock table, the top's sign-off run
 and the own checks of both levels are not part of this run.
 
