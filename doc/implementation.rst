@@ -611,7 +611,8 @@ Metal3 and Metal5 along the north edge there (gated_main_1). A region
 adjustment over the strip did not change those gcells' capacity, so the
 top's pre-global-route hook (``flow/eoc_top/global_route.tcl``) sets 0.2 on
 Metal3 and nothing above, which routed without overflow. Detailed routing
-then took about 50 minutes to its first clean pass, against about 20.
+then took 1 h 31 min with two rounds of antenna repair, against 19 min
+48 s in top_routed_1 (runs/gated_main_1.rst).
 
 The top's clock nets route on Metal4 and up, so that every horizontal run
 of the trunk and the register tree lies on Metal5. Free to take Metal3 as

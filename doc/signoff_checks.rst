@@ -212,9 +212,9 @@ its one line ``set clk_core_pin_window {slow {LOW HIGH} typ {LOW HIGH} fast
 ====== ========================== ==========================
 Corner Pin window (partition SDC) Insertion window (make)
 ====== ========================== ==========================
-slow   1.55 to 1.75 ns            2.60 to 3.80 ns
-typ    1.05 to 1.21 ns            1.75 to 2.53 ns
-fast   0.68 to 0.82 ns            1.13 to 1.72 ns
+slow   1.55 to 1.75 ns            2.65 to 3.25 ns
+typ    1.05 to 1.21 ns            1.77 to 2.22 ns
+fast   0.68 to 0.82 ns            1.19 to 1.55 ns
 ====== ========================== ==========================
 
 Every corner and mode is checked against these limits:

@@ -679,8 +679,8 @@ corner.
 Segment                                         Slow          Typical       Fast
 =============================================== ============= ============= =============
 Root to each partition's ``clk_core`` pin       1.55 to 1.75  1.05 to 1.21  0.68 to 0.82
-Partition pin to its flops                      1.05 to 1.95  0.70 to 1.25  0.45 to 0.85
-Root to every flop and SRAM clock pin           2.60 to 3.80  1.75 to 2.53  1.13 to 1.72
+Partition pin to its flops                      1.10 to 1.40  0.72 to 0.94  0.51 to 0.68
+Root to every flop and SRAM clock pin           2.65 to 3.25  1.77 to 2.22  1.19 to 1.55
 =============================================== ============= ============= =============
 
 All figures are in ns. The four partition pins arrive within 0.1 ns of each
@@ -714,18 +714,20 @@ register arrival on both sides.
   widens its margin to both windows, measured at both corners on the
   extracted wires.
 - The partition pads its own tree to 1.4 ns at the slow corner behind its
-  pin as its constraints drive it (``sg13g2_buf_4``). With the gated RTL
-  the tree comes out longer and no pad is added. Its timing views give
-  1.08 to 1.92 ns behind the pin at the slow corner, 0.70 to 1.21 ns at
-  the typical and 0.49 to 0.81 ns at the fast (gated_main_1), where
-  release 1.0.1's gave 1.13 to 1.36, 0.73 to 0.90 and 0.52 to 0.65 ns. The
-  second row is that range at each corner, rounded out to 0.05 ns. The
+  pin as its constraints drive it (``sg13g2_buf_4``). Driven by the
+  trunk, which is how it sits in the top, its flops lie 1.12 to 1.37 ns
+  behind the pin, and its timing views give 1.13 to 1.36 ns (release
+  1.0.1). The second row is that range at each corner, rounded out. The
   third row is the sum of the first two, with 0.1 ns more at the late end
   at the slow corner (less in proportion at the others) for the top's own
   registers, which are balanced to the partitions' mean flop and may
-  spread 0.3 ns. The top's own sinks are held to it as well. The gated
-  partition's own spread of 0.84 ns at the slow corner exceeds the skew
-  limit of 0.7 ns by itself.
+  spread 0.3 ns. The top's own sinks are held to it as well.
+- The gated partition does not meet this budget. Its timing views in
+  gated_main_1 give 1.08 to 1.92 ns behind the pin at the slow corner,
+  0.70 to 1.21 ns at the typical and 0.49 to 0.81 ns at the fast, outside
+  the second row, and its own spread of 0.84 ns at the slow corner exceeds
+  the skew limit of 0.7 ns by itself. The budget stays as it is until the
+  gated partition's tree is mended.
 - The top's own registers hang on a tree of equal depth: an H of equal arms
   along the band with 16 taps and another up the stream column with 4, and
   under each tap three levels of buffers over groups of at most eight sinks

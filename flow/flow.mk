@@ -406,7 +406,7 @@ check-scan-fault: final-eoc_partition
 # SPEF is read too, in func mode at the slow and fast corners, for one line a
 # corner that compares the two readings; only the first is judged.
 CLOCK_BUILD = $(FLOW_BUILD)/clock
-CLOCK_WINDOWS = --insertion-window slow=2.60:3.80 --insertion-window typ=1.75:2.53 --insertion-window fast=1.13:1.72
+CLOCK_WINDOWS = --insertion-window slow=2.65:3.25 --insertion-window typ=1.77:2.22 --insertion-window fast=1.19:1.55
 
 # $(1) level, $(2) mode, $(3) corner, $(4) SPEF, $(5) table
 define clock_arrivals

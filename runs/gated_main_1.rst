@@ -74,9 +74,8 @@ mean. gated_partition_3d, a probe of the same flow at 4 threads, had
 The partition's timing views put its flops 1.08 to 1.92 ns behind the pin
 at the slow corner (0.70 to 1.21 typical, 0.49 to 0.81 fast), against
 1.13 to 1.36 ns in release 1.0.1. That spread alone exceeds the skew limit
-of 0.7 ns through both levels. The clock windows of the specification
-(Clocking) were derived again from these views before the top's clock
-table was read. Two probes at the tree stage against the late gated
+of 0.7 ns through both levels, and it lies outside the specification's
+budget of 1.10 to 1.40 ns behind the pin (Clocking). Probes at the tree stage against the late gated
 registers did not narrow it (runs/gated_partition_4.rst).
 
 Top
@@ -108,8 +107,11 @@ At the last, global routing read setup +0.030 ns and hold -0.058 ns (slow)
 in the flow's report, and the own registers on the global routes at 3.111
 to 3.655 ns at the slow corner (spread 0.544 ns) and 1.457 to 1.665 ns at
 the fast one, with the partition pins at 1.501 to 1.530 ns. Detailed
-routing with the smaller reserve took about 50 minutes to its first clean
-pass, against about 20 in release 1.0.1.
+routing with the smaller reserve reached its first clean pass about an
+hour after global routing ended (17:08 to about 18:10 UTC, read from the
+log while it ran), and the whole stage, with two rounds of antenna repair,
+took 1 h 31 min by its log, against 19 min 48 s for the top's detailed
+route in top_routed_1.
 
 The ECO read setup -0.604 ns and hold -0.004 ns at its extraction before
 repair. The worst path runs from ``scan_enable`` to the scan enable of
@@ -124,7 +126,7 @@ cells and inserted 76 buffers on 105 nets, which took the worst setup to
 hold buffers to +0.080 ns (from -0.004 ns, mostly at the two-port SRAMs'
 inputs). Detailed placement then moved a cell by up to 3,125 sites and 396
 rows, which the next run must look at. The round routed every signal wire
-again (about 40 minutes to a clean pass) and repaired 137 antenna
+again (about 45 minutes to a clean pass, read from the log while it ran) and repaired 137 antenna
 violations. The incremental global route after that
 antenna repair ran for more than 30 minutes and took the double-spacing
 rule off five clock nets to reduce congestion (GRT-0273 on

@@ -57,7 +57,7 @@ gated_partition_4a, tree     eoc_partition tree      n/a      n/a      n/a      
 gated_partition_4b, tree     eoc_partition tree      n/a      n/a      n/a       n/a       n/a   n/a
 gated_partition_4c, tree     eoc_partition tree      +0.115   0        +0.026    n/a       n/a   370,147
 gated_partition_4d, tree     eoc_partition tree      +0.128   0        +0.027    n/a       n/a   378,101
-gated_main_1                 eoc_partition sign-off  +0.018   0        +0.032    0         0     358,450
+gated_main_1                 eoc_partition sign-off  +0.018   0        +0.032    0         0     358,446
 gated_main_1, first grt      eoc_top       grt       stopped  n/a      n/a       7         n/a   n/a
 gated_main_1, grt 0.2/0.05   eoc_top       grt       stopped  n/a      n/a       1         n/a   n/a
 gated_main_1, global route   eoc_top       grt       +0.030   0        -0.058    0         n/a   414,237

@@ -90,10 +90,9 @@ either level) pass.
   it is missed. A reset tree built from the synchronizer, or the ECO
   repairing to its margin, would give it room (Specification, Timing). The
   worst data path has +0.311 ns.
-- The fast pin window of release 1.1 and later is that of release 1.0.1,
-  0.68 to 0.82 ns, centred on sign-off's parasitics at release 1.0's width
-  (the sink windows follow from the partition's views, Specification,
-  Clocking). On release 1.0's
+- The fast windows of release 1.1 and later are those of release 1.0.1:
+  0.68 to 0.82 ns at the partition pins and 1.19 to 1.55 ns at the sinks,
+  centred on sign-off's parasitics at release 1.0's width. On release 1.0's
   layout, read on those parasitics, partitions 2 and 3 reached their pins
   at 0.764 and 0.745 ns against the old 0.77 ns (runs/top_routed_7.rst).
 - The top's ECO times func mode only.
@@ -139,9 +138,9 @@ either level) pass.
   the early leaves, did not narrow it at the tree stage; one
   `sg13g2_buf_8` leaf under each gate clone brought the tree stage's
   spread from 0.72 to 0.60 ns (probes 4a to 4d,
-  runs/gated_partition_4.rst), which is not yet in the flow. The specification's clock windows were
-  derived again from these views (Clocking); the skew limit was not
-  changed.
+  runs/gated_partition_4.rst), which is not yet in the flow. The views
+  also lie outside the specification's budget of 1.10 to 1.40 ns behind
+  the pin (Clocking), which stays as it is, as does the skew limit.
 - The top of gated_main_1 was routed after its global routing had been
   given more capacity on Metal3 and above (the gated stream buffer spread
   into the strip over partition 3 and overflowed 7 gcell edges there). Its
