@@ -124,8 +124,9 @@ extracted parasitics, ``repair_design`` found 241 slew misses, resized 150
 cells and inserted 76 buffers on 105 nets, which took the worst setup to
 -0.050 ns; ``repair_timing`` resized two cells to +0.231 ns and inserted 45
 hold buffers to +0.080 ns (from -0.004 ns, mostly at the two-port SRAMs'
-inputs). Detailed placement then moved a cell by up to 3,125 sites and 396
-rows, which the next run must look at. The round routed every signal wire
+inputs). Detailed placement, allowed to move the new and resized cells by
+up to 1,500 um (DPL-0005: 3,125 sites and 396 rows), moved them by 238.4 um
+at most and 0.1 um on average. The round routed every signal wire
 again (about 45 minutes to a clean pass, read from the log while it ran) and repaired 137 antenna
 violations. The incremental global route after that
 antenna repair ran for more than 30 minutes and took the double-spacing
