@@ -61,6 +61,10 @@ gated_main_1                 eoc_partition sign-off  +0.018   0        +0.032   
 gated_main_1, first grt      eoc_top       grt       stopped  n/a      n/a       7         n/a   n/a
 gated_main_1, grt 0.2/0.05   eoc_top       grt       stopped  n/a      n/a       1         n/a   n/a
 gated_main_1, global route   eoc_top       grt       +0.030   0        -0.058    0         n/a   414,237
+gated_partition_5a, tree     eoc_partition tree      +0.102   0        +0.030    n/a       n/a   372,743
+gated_partition_5b, tree     eoc_partition tree      +0.128   0        +0.028    n/a       n/a   374,625
+gated_partition_5c, tree     eoc_partition tree      +0.123   0        +0.016    n/a       n/a   377,285
+gated_partition_5d, tree     eoc_partition tree      +0.147   0        +0.028    n/a       n/a   378,355
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -81,7 +85,8 @@ gated_partition_2a and 2b, probes at 4 threads), gated_partition_3.rst
 probes at 4 threads), gated_partition_4.rst (two tree-stage probes against
 the late gated registers, 4a to 4d), gated_main_1.rst (main with the
 gated RTL, the configuration slave's handshake mend and scan by name, both
-levels from an empty build folder). The ECO rows of top_routed_4, top_routed_5,
+levels from an empty build folder), gated_partition_5.rst (the depth of
+the gated branches in gated_main_1, and tree-stage probes 5a to 5d). The ECO rows of top_routed_4, top_routed_5,
 top_routed_8 and top_routed_9 are the ECO's own scaled extraction after
 its last round. The top's setup of make_signoff_6 is +0.0007 ns (a reset
 recovery check). The gated_partition rows are of the gated RTL on main.
