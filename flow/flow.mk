@@ -204,7 +204,8 @@ ECO_SCRIPT_eoc_top = flow/eoc_top/eco.tcl
 
 define eco
 $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/route.done FORCE
-	@$(FLOW_STAMP) $$@ $$< $(ECO_SCRIPT_$(1)) flow/lib/eco_route.tcl $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/clock_trim.tcl)
+	@$(FLOW_STAMP) $$@ $$< $(ECO_SCRIPT_$(1)) flow/lib/eco_route.tcl \
+	  $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/clock_trim.tcl flow/$(1)/global_route.tcl)
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/eco.hash
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_4_eco

@@ -3,6 +3,20 @@ source $::env(FLOW_LIB)/eco_route.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+# The ECO routes with the layer reserve that the global-route stage used,
+# read from that stage's hook, whose other lines (the partition pin diodes)
+# must not run twice. At the floorplan's reserve the incremental router
+# stopped on GRT-0232, and the full global route that followed, and the
+# one after the antenna repair, took the double-spacing rule off six clock
+# nets (GRT-0273) and ran for over half an hour each (gated_main_1).
+set file [open $::env(PROJECT_ROOT)/flow/eoc_top/global_route.tcl]
+set reserve [lsearch -all -inline [split [read $file] \n] "set_global_routing_layer_adjustment *"]
+close $file
+if {![llength $reserve]} { error "no layer reserve in flow/eoc_top/global_route.tcl" }
+foreach line $reserve {
+    puts "Global-route stage's reserve: $line"
+    eval $line
+}
 
 # The placement estimate goes in under the extracted parasitics. A net
 # that repair then changes is estimated from its placement, where it would
