@@ -612,7 +612,12 @@ adjustment over the strip did not change those gcells' capacity, so the
 top's pre-global-route hook (``flow/eoc_top/global_route.tcl``) sets 0.2 on
 Metal3 and nothing above, which routed without overflow. Detailed routing
 then took 1 h 31 min with two rounds of antenna repair, against 19 min
-48 s in top_routed_1 (runs/gated_main_1.rst).
+48 s in top_routed_1 (runs/gated_main_1.rst). The top's ECO reads the same
+reserve from that hook (its ``set_global_routing_layer_adjustment`` lines
+only, since the hook's diodes are already in the routed layout). At the
+floorplan's reserve the ECO's incremental global route had stopped on
+congestion, and its full global routes took the double-spacing rule off
+six clock nets (GRT-0273) and ran for over half an hour each.
 
 The top's clock nets route on Metal4 and up, so that every horizontal run
 of the trunk and the register tree lies on Metal5. Free to take Metal3 as

@@ -134,10 +134,46 @@ rule off five clock nets to reduce congestion (GRT-0273 on
 ``clock_band_e_1_net``, ``clock_trunk_arm1_2_net``,
 ``clock_column_feed_1_net``, ``clock_band_root_net`` and
 ``clock_band_e_w_w_1_net``), so the smaller reserve of the top's global
-routing also costs the clock its spacing. The run was still in that step
-when this record was written, so the ECO's result, the
-final report, the hand-off views, the clock table, the top's sign-off run
-and the own checks of both levels are not part of this run.
+routing also costs the clock its spacing. That ECO, started again in the next session with the same script,
+repeated the first round exactly (241 slew misses, 45 hold buffers, 238.4 um at
+most) and spent over half an hour in the global route after its antenna
+repair, with six clock nets losing the spacing rule in all (the five
+above and ``clock_register_root_net``). It was stopped in the round's
+second detailed route, since the cause was then known.
+
+ECO at the global-route stage's reserve
+---------------------------------------
+
+The ECO script read only the floorplan's layer reserve (0.25 on Metal3,
+0.1 above), not the smaller reserve that the top's global route had been
+given by its hook (0.2 and 0), so its routing grid had less capacity than
+the layout had been routed with. Commit 1a714be makes the ECO read the
+hook's ``set_global_routing_layer_adjustment`` lines. The ECO then ran
+from the same routed database in a copy of the top's build folder at 8
+threads (its inputs equal to those of the working build):
+
+- Round 1: the same repair as before. The incremental global route went
+  through, with no GRT-0232 stop and no clock net losing its spacing
+  rule. Detailed routing was clean after about 35 minutes; the antenna
+  check then found 63 violations (137 before), which took 69 diodes and
+  two more routing passes, and a second repair of 3 violations with 6
+  diodes.
+- At round 1's extraction: setup -0.059 ns, hold +0.041 ns. Nets of the
+  stream output's buffer in the column east of partition 3 came out with
+  slews up to 4.88 ns and loads up to 1.05 pF against 0.6 pF. One of
+  them, ``u_stream_output/buffer_q[104]``, joins pins about 450 um apart
+  and reads 1.04 pF (0.71 pF of it coupling) and 3.0 kohm in the
+  extraction, which points to a detour of millimetres through the full
+  column (the wire itself was not measured). Before the ECO the stream
+  output's nets read at most 1.11 ns.
+  The partition pins were at 1.609 to 1.661 ns (slow) and the own
+  registers' latest at 3.732 ns against the slow window's 3.25 ns.
+- Round 2 repaired 90 slew, 7 capacitance and 2 fanout misses (26 cells
+  resized, 18 buffers on 72 nets) and 7 hold endpoints, and routed again.
+  The machine stopped while round 2 was in its first detailed-routing
+  iterations (8,034 violations at iteration 1), and the build folder was
+  lost with it, so round 2 has no result and the ECO's end is not part of
+  this run.
 
 Not run
 -------
@@ -146,4 +182,16 @@ Not run
 - The top's ECO to its end, its final stage and hand-off, ``make
   check-clock``, ``make handoff-tables``, ``make views``, sign-off of the
   top, ``make check-scan``, the own checks and ``make report-paths``.
-- The partition's sign-off with committed views and ``--record``.
+- The partition's ``rebuilt`` with committed views: its sign-off with
+  ``--record`` ran (below), but views/ still holds release 1.0.1's.
+
+Partition record
+----------------
+
+``signoff run signoff/eoc_partition.toml --record`` ran on the same
+partition at ``-j 6``: 28 checks passed, as in the earlier run, with the
+same figures, and 14 figures were written to runs/signoff.csv (power
+23.775 mW, setup +0.018 ns, hold +0.032 ns, cell area 358,446 um2, wire
+length 1.349 m). ``clocks`` (port skew) and ``rebuilt`` stay open in
+signoff/pending, and ``record`` then failed only because its pending row
+no longer had anything to hold, so the row was removed.

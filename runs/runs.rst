@@ -90,6 +90,7 @@ the gated branches in gated_main_1, and tree-stage probes 5a to 5d). The ECO row
 top_routed_8 and top_routed_9 are the ECO's own scaled extraction after
 its last round. The top's setup of make_signoff_6 is +0.0007 ns (a reset
 recovery check). The gated_partition rows are of the gated RTL on main.
-runs/signoff.csv holds the figures of both sign-off runs of make_signoff_6,
-which the ``record`` check compares against. The first-pass row of
+runs/signoff.csv holds the partition's figures of gated_main_1 (its
+sign-off run with ``--record``) and the top's of make_signoff_6, which the
+``record`` check compares against. The first-pass row of
 top_routed_3 is the flow's own final report.

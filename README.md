@@ -121,8 +121,9 @@ either level) pass.
   pinned 8 threads. The partition is routed with its hand-off views and
   reads 23.78 mW at the workload against the 33.6 mW target (44.8 mW in
   release 1.0.1), setup +0.018 ns and hold +0.032 ns. Its sign-off run
-  passed 28 checks (DRC, LVS, equivalence, gate-level simulation, mutants,
-  power and IR among them) and failed two:
+  with `--record` passed 28 checks (DRC, LVS, equivalence, gate-level
+  simulation, mutants, power and IR among them), wrote its figures to
+  runs/signoff.csv, and left two open:
   - `clocks`: port skew 0.519 ns against 0.5 ns at the slow corner, on the
     gated held beat 0 of the row input (`u_row_input/low_bits[191]` at
     3.754 ns against a mean of 3.235 ns, 7 of 3,063 port registers over).
@@ -138,20 +139,33 @@ either level) pass.
   the early leaves, did not narrow it at the tree stage; one
   `sg13g2_buf_8` leaf under each gate clone brought the tree stage's
   spread from 0.72 to 0.60 ns (probes 4a to 4d,
-  runs/gated_partition_4.rst), which is not yet in the flow. The views
-  also lie outside the specification's budget of 1.10 to 1.40 ns behind
-  the pin (Clocking), which stays as it is, as does the skew limit.
+  runs/gated_partition_4.rst). The cause is the depth of the gated
+  branches: the gates fall back to other levels where a net is full, so
+  gated registers sit 8 to 12 cells deep against 10 for the free ones,
+  and a gate with its leaf takes as long as two and a half tree levels
+  (runs/gated_partition_5.rst). Every gate on its stand-in's leaf net,
+  with pads on the free groups (probe 5d), brought the tree stage's
+  spread to 0.339 ns, but 0.35 ns later than the latency aim and with 6%
+  more cell area. None of the probes is in the flow. The views also lie
+  outside the specification's budget of 1.10 to 1.40 ns behind the pin
+  (Clocking), which stays as it is, as does the skew limit.
 - The top of gated_main_1 was routed after its global routing had been
   given more capacity on Metal3 and above (the gated stream buffer spread
   into the strip over partition 3 and overflowed 7 gcell edges there). Its
   own registers spread 0.544 ns on the global routes against the 0.3 ns
   that the specification allows. Its ECO read setup -0.604 ns at its
-  extraction (`scan_enable` through a chain of `sg13g2_buf_1` repeaters)
-  and repaired it to +0.231 ns at its estimate in the first round, and was
-  still routing that round when this state was recorded. The ECO's end,
-  the final report, hand-off views, clock table, the top's sign-off run and
-  the own checks have not run; `make signoff` in the same build continues
-  from the last finished stage (the top's detailed route).
+  extraction (`scan_enable` through a chain of `sg13g2_buf_1` repeaters).
+  The ECO had routed at the floorplan's smaller capacity, so its global
+  routes stalled and took the spacing rule off six clock nets; it now
+  routes with the global-route stage's reserve (commit 1a714be).
+  With that reserve the ECO's first round routed clean and read setup
+  -0.059 ns and hold +0.041 ns at its extraction, with slew misses on
+  stream-output nets in the column east of partition 3. The build folder
+  was lost while round 2 routed, so for gated_main_1 the ECO's end, the
+  top's final report, hand-off views, clock table and sign-off run, and
+  the own checks have not run.
+  No ECO script or metal patch of an earlier layout is kept: the ECO is a
+  stage of the flow (`flow/eoc_top/eco.tcl`) and runs in every build.
 
 ## Hand-off
 
