@@ -82,7 +82,10 @@ Placement, detailed routing and the final stage follow the stage before.
 The top's floorplan also hashes the partition's LEF and Liberty, so a new
 partition view reruns the top. The top's clock balance hook is set in
 ``flow/flow.mk`` and not in the configuration, which synthesis hashes.
-Every run uses 8 threads (``NUM_CORES``).
+Every stage runs at 8 threads (``NUM_CORES``), except the top's detailed
+route and ECO, which run at 14 (``ROUTE_CORES_eoc_top`` in
+``flow/flow.mk``): the top routes alone once its partition is done, and
+routing is most of its run.
 
 The hand-off of each level holds the GDS, the netlist with the antenna
 diodes, SPEF at the slow, typical and fast corners (maximum, nominal and

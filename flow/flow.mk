@@ -141,6 +141,13 @@ place-eoc_top: $(FLOW_BUILD)/eoc_top/place.done
 GRT_HOOK_eoc_top = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/eoc_top/global_route.tcl \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/eoc_top/clock_balance.tcl
 
+# The top routes alone, once its partition is done, and detailed routing
+# is most of its run (about 1.5 h for the route and 1 h for each ECO round
+# at 8 threads in gated_main_1), so its route and ECO stages take 14 of the
+# 15 cores. Every other stage keeps the 8 threads of flow/common.mk, so
+# placement and global routing repeat those of earlier runs.
+ROUTE_CORES_eoc_top := NUM_CORES=14
+
 # TREE, ROUTING, GDS AND HAND-OFF
 # The same stages at both levels, the partition first. Detailed routing
 # starts only from a global route without overflow (global_route stops on
@@ -166,7 +173,7 @@ $(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/grt.hash
 	cp $$< $$@
 
 $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$(1)) $(ROUTE_CORES_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$< $$@
 
 $(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/eco.done
@@ -208,7 +215,7 @@ $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/route.done FORCE
 	  $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/clock_trim.tcl flow/$(1)/global_route.tcl)
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/eco.hash
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_4_eco
+	$$(call orfs,$(1)) $(ROUTE_CORES_$(1)) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$(1)) RUN_LOG_NAME_STEM=5_4_eco
 	flow/lib/check_eco_log.sh $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base/5_4_eco.log
 	test $(call results,$(1))/6_1_fill.odb -nt $(call results,$(1))/5_route.odb
 	cp $$< $$@
