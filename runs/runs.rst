@@ -65,6 +65,7 @@ gated_partition_5a, tree     eoc_partition tree      +0.102   0        +0.030   
 gated_partition_5b, tree     eoc_partition tree      +0.128   0        +0.028    n/a       n/a   374,625
 gated_partition_5c, tree     eoc_partition tree      +0.123   0        +0.016    n/a       n/a   377,285
 gated_partition_5d, tree     eoc_partition tree      +0.147   0        +0.028    n/a       n/a   378,355
+gated_main_1, ECO round 1    eoc_top       ECO       -0.059   n/a      +0.041    0         n/a   n/a
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
