@@ -47,9 +47,12 @@ set block [ord::get_db_block]
 remove_fillers
 set before [eco_state]
 
-# Every change from here on is routed again by the incremental global
-# router.
-global_route -start_incremental
+# Incremental global routing is not opened: each round routes every net
+# globally again (eco_route full). With it left open under the full global
+# route, the antenna repair after the first detailed route routed all
+# 26,648 nets again incrementally (GRT-0009), took the double-spacing rule
+# off six clock nets (GRT-0273), and the detailed route that followed
+# started again from 28,660 violations (gated_main_2).
 
 # CLOCK REPORT AND TRIM
 # The tree stage's arrivals on the extracted wires are reported, the
@@ -211,13 +214,11 @@ for {set round 1} {1} {incr round} {
     # they had read 1.11 ns at most before the ECO).
 
     # The database is written with its fill. The next round starts as the
-    # first did, with the fill taken out and incremental routing open ahead
-    # of the extraction: removing cells under read parasitics stopped the
-    # next round's repair (EST-0104).
+    # first did, with the fill taken out ahead of the extraction: removing
+    # cells under read parasitics stopped the next round's repair (EST-0104).
     eco_route full
     remove_fillers
     set before [eco_state]
-    global_route -start_incremental
     extract_and_report "After ECO round $round"
     report_clock_arrivals
     report_trimmed_clock
