@@ -10,7 +10,7 @@ two two-port SRAMs (interface note for ports, stream words and registers).
 We hand over both levels as ``make handoff`` builds them. The figures
 below come from run make_signoff_6, the clean run of release 1.0.1 (commit
 8a5b9c3), unless another run is named. Both levels passed sign-off there,
-and views/ holds that hand-off. Main's gated layout (runs/gated_main_1.rst)
+and views/ holds that hand-off. Main's gated layout (runs/gated_main_2.rst)
 has no hand-off yet, and its gated partition does not fit the clock
 budget of the specification (Clocking).
 

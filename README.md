@@ -31,13 +31,14 @@ AXI4 handshake, so that a `rst_cfg_n` fall between READY and the handshake
 edge leaves every register as it was (runs/rtl_freeze.rst); and scan chains
 that leave out only the two reset synchronizers and the `clk_cfg` toggle
 register, chosen by name, where the gated partition had also lost its
-end-of-frame mark flop (implementation note, Scan). Main is laid out once
-from an empty build folder as run gated_main_1 (runs/gated_main_1.rst). It
+end-of-frame mark flop (implementation note, Scan). Main is laid out
+from an empty build folder as run gated_main_2 (runs/gated_main_2.rst),
+after gated_main_1 (runs/gated_main_1.rst) lost its build folder. It
 is **not signed off**: the partition's sign-off fails its port skew
 (0.519 ns against 0.5 ns) and the gated partition's flops alone spread
 0.84 ns at the slow corner against the skew limit of 0.7 ns (Open items).
-The figures of the table below are release 1.0.1's unless gated_main_1 is
-named.
+The figures of the table below are release 1.0.1's unless a gated_main run
+is named.
 
 Release 1.0.1 against 1.0: the clock table is read on the hand-off SPEF of
 each corner and the partitions' fast pin window is centred on those
@@ -117,19 +118,21 @@ either level) pass.
   the gating bench. Earlier probes of the gated partition at 4 threads are
   gated_partition_1 to 3 (runs/gated_partition_1.rst to
   runs/gated_partition_3.rst).
-- gated_main_1 (runs/gated_main_1.rst), the one layout of main at the
-  pinned 8 threads. The partition is routed with its hand-off views and
+- gated_main_2 (runs/gated_main_2.rst) lays main out again from an
+  empty build folder, since gated_main_1's build folder was lost in its
+  top's ECO (runs/gated_main_1.rst). Every stage runs at 8 threads except
+  the top's detailed route and ECO, at 14. The partition came out as in
+  gated_main_1, figure for figure: routed with its hand-off views, it
   reads 23.78 mW at the workload against the 33.6 mW target (44.8 mW in
   release 1.0.1), setup +0.018 ns and hold +0.032 ns. Its sign-off run
-  with `--record` passed 28 checks (DRC, LVS, equivalence, gate-level
-  simulation, mutants, power and IR among them), wrote its figures to
-  runs/signoff.csv, and left two open:
+  passed 29 checks (DRC, LVS, equivalence, gate-level simulation,
+  mutants, power, IR and `record` among them) and left two open:
   - `clocks`: port skew 0.519 ns against 0.5 ns at the slow corner, on the
     gated held beat 0 of the row input (`u_row_input/low_bits[191]` at
     3.754 ns against a mean of 3.235 ns, 7 of 3,063 port registers over).
     It stands in signoff/pending.
   - `rebuilt`: views/ still holds release 1.0.1's views, because the top
-    of gated_main_1 has no hand-off yet.
+    has no hand-off yet.
 - The gated partition's timing views put its flops 1.08 to 1.92 ns behind
   its clock pin at the slow corner, against 1.13 to 1.36 ns in release
   1.0.1. That spread of 0.84 ns alone exceeds the skew limit of 0.7 ns
@@ -149,21 +152,25 @@ either level) pass.
   more cell area. None of the probes is in the flow. The views also lie
   outside the specification's budget of 1.10 to 1.40 ns behind the pin
   (Clocking), which stays as it is, as does the skew limit.
-- The top of gated_main_1 was routed after its global routing had been
-  given more capacity on Metal3 and above (the gated stream buffer spread
-  into the strip over partition 3 and overflowed 7 gcell edges there). Its
-  own registers spread 0.544 ns on the global routes against the 0.3 ns
-  that the specification allows. Its ECO read setup -0.604 ns at its
-  extraction (`scan_enable` through a chain of `sg13g2_buf_1` repeaters).
-  The ECO had routed at the floorplan's smaller capacity, so its global
-  routes stalled and took the spacing rule off six clock nets; it now
-  routes with the global-route stage's reserve (commit 1a714be).
-  With that reserve the ECO's first round routed clean and read setup
-  -0.059 ns and hold +0.041 ns at its extraction, with slew misses on
-  stream-output nets in the column east of partition 3. The build folder
-  was lost while round 2 routed, so for gated_main_1 the ECO's end, the
-  top's final report, hand-off views, clock table and sign-off run, and
-  the own checks have not run.
+- The top of gated_main_1 and gated_main_2 is routed after its global
+  routing has been given more capacity on Metal3 and above (the gated
+  stream buffer spread into the strip over partition 3 and overflowed 7
+  gcell edges there). Its own registers spread 0.544 ns on the global
+  routes against the 0.3 ns that the specification allows. Its ECO reads
+  setup -0.604 ns at its extraction (`scan_enable` through a chain of
+  `sg13g2_buf_1` repeaters). With an incremental global route in each
+  round, the ECO did not converge: unchanged stream-output nets in the
+  column east of partition 3 were sent round the full column (up to
+  1.02 pF against 0.6 pF), and 78, then 67 pins broke the slew limit
+  after rounds 1 and 2, with setup -0.059 ns and then -0.257 ns. Each
+  round of the top's ECO now routes every net globally again, with no
+  incremental global route open (commits ffc22ef and 9cbf610).
+  In gated_main_2 that ECO (commit 9cbf610) routed its first round clean
+  and its antenna repair rerouted only its own 129 nets, with no clock net
+  losing its spacing rule; it was still routing when this state was
+  recorded. The ECO's end, the top's final report, hand-off views, clock
+  table and sign-off run, and the own checks have not run on main's
+  layout.
   No ECO script or metal patch of an earlier layout is kept: the ECO is a
   stage of the flow (`flow/eoc_top/eco.tcl`) and runs in every build.
 
