@@ -834,23 +834,23 @@ wire that missed the SRAM inputs' 0.6 ns slew limit after routing.
 The repair runs in up to three rounds. Each round repairs slew and hold,
 and setup to 0.05 ns where it is missed, legalizes the new and resized
 cells, routes every signal wire again from the guides and extracts the
-result. At the partition, global routing of a round is incremental, and
-when it stops on congestion (GRT-0232) every net is routed globally
-again. At the top every round routes every net globally again, with no
-incremental global route open: the incremental route sent unchanged
-stream nets round the full column east of partition 3, up to 1.02 pF for
-pins 454 um apart, so that the slew misses repaired in one round came
-back on other stream nets in the next, and with incremental routing left
-open under the full route, the antenna repair routed every net again and
-took the spacing rule off six clock nets (runs/gated_main_2.rst). The buffers at the partition outputs took setup to -0.148 ns and
+result. Global routing of a round is incremental. When it stops on
+congestion (GRT-0232), as it did at the top with the read registers at
+the SRAM pins, every net is routed globally again, which found no
+overflow on the same layout. At the top of main the column east of
+partition 3, where the stream output stands, is routed at the global
+router's limit, and a round's global route, incremental or full, sends
+unchanged stream nets round the column (up to 1.02 pF for pins 454 um
+apart), so the top's ECO does not converge there (runs/gated_main_2.rst).
+The buffers at the partition outputs took setup to -0.148 ns and
 -0.047 ns before repair in top_routed_4 and top_routed_5. A further round
 runs only when slew, setup or hold misses remain after a round's routes,
 which can bring misses of their own through new wires and the router's
 antenna diodes: in make_signoff_2 a scan net with three diodes came out at
 1.098 ns against the 1.0 ns limit. Each round starts as the first does,
-with the fill taken out ahead of the extraction (and, at the partition,
-incremental routing open), because removing the fill under read
-parasitics stopped the next round's repair (EST-0104). The stage fails on any slew,
+with the fill taken out and incremental routing open ahead of the
+extraction, because removing the fill under read parasitics stopped the
+next round's repair (EST-0104). The stage fails on any slew,
 capacitance, setup or hold miss left after the last round. Fanout is not
 checked, since the router's diodes raise it and sign-off does not count
 them. Capacitance counts since the read registers stand at the two-port

@@ -76,8 +76,9 @@ again (``eco_route full``), as the global-route stage does; the
 partition's ECO keeps the incremental route. The partition's ECO stage
 hashes ``flow/lib/eco_route.tcl``, whose change leaves the partition's
 ECO as it was (the argument's default), so in this build the partition's
-ECO stamp was renewed by hand and the partition was not routed again; a
-build from an empty folder runs it with the new file.
+ECO stamp was renewed by hand for the two runs below and set back once the
+file had returned to its content at 7bf0d21; the partition was not
+routed again.
 
 ECO with a full global route in each round
 ------------------------------------------
@@ -105,8 +106,54 @@ buffers); its full global route took 1 min 37 s with no overflow, and
 its detailed route was clean as in the run before. The antenna check
 found the same 129 violations, and the repair put 157 diodes in and
 rerouted only those 129 nets (GRT-0009), with no clock net losing its
-spacing rule. Its detailed route was in its stubborn-tile iterations at
-98 violations when this record was written (06:26 UTC).
+spacing rule. The route after the repair was clean, a second check found
+13 violations (17 diodes, 13 nets rerouted), and the route after that was
+clean too. Round 1 took from 05:39 to 07:03 UTC, and its extraction read
+setup -2.190 ns and hold +0.046 ns, with 122 pins over the slew limit (105
+of them on the stream output, up to 6.40 ns) and the stream output's
+registers driving up to 0.95 pF. The full global route had sent unchanged
+stream nets round the column as the incremental one had:
+``u_stream_output/buffer_q[175]``, whose four pins did not move, had
+guides over 4,385 to 4,414 um by 648 to 907 um after the global-route
+stage and over 3,298 to 4,487 um by 202 to 1,325 um after round 1, and
+read 0.94 pF. Round 2 repaired 106 slew, 4 fanout and 19 capacitance
+misses (36 cells resized, 29 buffers on 82 nets), setup, and 14 hold
+endpoints, and was routing when this record was written.
+
+Global-route probes
+-------------------
+
+Scratch sessions at one thread each, outside the flow, routed the top
+globally with the ECO's settings (the floorplan's ``fastroute.tcl`` and
+the global-route stage's reserve) after taking out every signal wire, and
+read the guides of ``u_stream_output/buffer_q[175]``:
+
+=============================================== ============ =============================
+Database and change                             Wire length  buffer_q[175] guides (um)
+=============================================== ============ =============================
+5_route.odb (routed, before the ECO)            2,801,599 um 3,312 to 4,464 x 187 to 1,310
+5_route.odb, fill taken out                     2,801,599 um 3,312 to 4,464 x 187 to 1,310
+5_route.odb, ``pin_access`` first               2,801,599 um 3,312 to 4,464 x 187 to 1,310
+5_route.odb, the route stage's 98 diodes out    2,796,350 um 4,363 to 4,414 x 648 to 907
+5_1_grt.odb (the global-route stage's output)   2,796,350 um 4,363 to 4,414 x 648 to 907
+=============================================== ============ =============================
+
+The detours therefore do not need the ECO's repairs: the 98 antenna
+diodes that the route stage put in are enough to make a full global route
+of the same layout send unchanged stream nets round the column east of
+partition 3, and with them taken out the route gives the same wire length
+and the same guides for this net as a route of the global-route stage's
+database. That column, where the stream output stands, is routed at the
+global router's limit (the top's global route passes only with no
+reserve above Metal3), and the ECO, which routes every net again, changes
+the routes there in every round. A layout that gives the stream output
+more routing room, or an ECO that keeps the wires of the nets it does
+not change, has not been tried.
+
+Since the full global route read worse after round 1 than the
+incremental one (setup -2.190 ns against -0.059 ns, 122 pins over the
+slew limit against 78), main's flow returns the top's ECO to its
+incremental global route, as at 7bf0d21.
 
 Not run
 -------

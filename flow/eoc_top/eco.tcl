@@ -47,12 +47,9 @@ set block [ord::get_db_block]
 remove_fillers
 set before [eco_state]
 
-# Incremental global routing is not opened: each round routes every net
-# globally again (eco_route full). With it left open under the full global
-# route, the antenna repair after the first detailed route routed all
-# 26,648 nets again incrementally (GRT-0009), took the double-spacing rule
-# off six clock nets (GRT-0273), and the detailed route that followed
-# started again from 28,660 violations (gated_main_2).
+# Every change from here on is routed again by the incremental global
+# router.
+global_route -start_incremental
 
 # CLOCK REPORT AND TRIM
 # The tree stage's arrivals on the extracted wires are reported, the
@@ -202,23 +199,14 @@ for {set round 1} {1} {incr round} {
     # 1 mm from a free row, as at global routing.
     eco_legalize $before -max_displacement {1500 1500}
 
-    # Every net is routed globally again, as at the global-route stage. The
-    # incremental router, which routes only the changed nets round the
-    # others, sent unchanged stream nets round the full column east of
-    # partition 3: u_stream_output/buffer_q[104], whose pins lie within
-    # 13 um by 454 um and whose guides from the global-route stage were
-    # 65 um wide, got guides over 1,175 um by 1,109 um and read 1.02 pF
-    # against 0.6 pF, and the slew misses that each round repaired came back
-    # on other stream nets (78 pins over the limit after round 1 and 67
-    # after round 2 in gated_main_2, the stream output's up to 4.88 ns where
-    # they had read 1.11 ns at most before the ECO).
-
     # The database is written with its fill. The next round starts as the
-    # first did, with the fill taken out ahead of the extraction: removing
-    # cells under read parasitics stopped the next round's repair (EST-0104).
-    eco_route full
+    # first did, with the fill taken out and incremental routing open ahead
+    # of the extraction: removing cells under read parasitics stopped the
+    # next round's repair (EST-0104).
+    eco_route
     remove_fillers
     set before [eco_state]
+    global_route -start_incremental
     extract_and_report "After ECO round $round"
     report_clock_arrivals
     report_trimmed_clock

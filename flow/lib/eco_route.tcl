@@ -16,10 +16,8 @@ proc eco_legalize {before args} {
 }
 
 # Routing again from the guides, antennas, fill and supplies, and the
-# database written as 6_1_fill.odb. With global set to full, every net is
-# routed globally again in place of the incremental route of the changed
-# nets.
-proc eco_route {{global incremental}} {
+# database written as 6_1_fill.odb.
+proc eco_route {} {
     # Every signal wire is taken out and routed again from the guides. The
     # router cannot read back its own off-grid pin access at the ports and the
     # SRAM pins (DRT-1010, non-orthogonal wire), and with the old wires left in
@@ -30,12 +28,10 @@ proc eco_route {{global incremental}} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     # The incremental router reroutes only the changed nets round the
-    # others. Where it stops on congestion (GRT-0232), every net is routed
-    # globally again instead. Every wire is routed again anyway.
-    if {$global eq "full"} {
-        puts "Every net is routed globally again"
-        global_route -verbose
-    } elseif {[catch {global_route -end_incremental} message]} {
+    # others. At the top, with the stream column full, it stopped on
+    # GRT-0232 where a full global route of the same layout had no
+    # overflow, so that is run instead. Every wire is routed again anyway.
+    if {[catch {global_route -end_incremental} message]} {
         puts "Incremental global routing stopped ($message), every net is routed again"
         global_route -verbose
     }

@@ -162,15 +162,22 @@ either level) pass.
   round, the ECO did not converge: unchanged stream-output nets in the
   column east of partition 3 were sent round the full column (up to
   1.02 pF against 0.6 pF), and 78, then 67 pins broke the slew limit
-  after rounds 1 and 2, with setup -0.059 ns and then -0.257 ns. Each
-  round of the top's ECO now routes every net globally again, with no
-  incremental global route open (commits ffc22ef and 9cbf610).
-  In gated_main_2 that ECO (commit 9cbf610) routed its first round clean
-  and its antenna repair rerouted only its own 129 nets, with no clock net
-  losing its spacing rule; it was still routing when this state was
-  recorded. The ECO's end, the top's final report, hand-off views, clock
-  table and sign-off run, and the own checks have not run on main's
-  layout.
+  after rounds 1 and 2, with setup -0.059 ns and then -0.257 ns. A full
+  global route in each round, with no incremental route open (commits
+  ffc22ef and 9cbf610), did not mend it and is taken back: its round 1
+  sent unchanged stream nets round the column too, and read setup
+  -2.190 ns and 122 pins over the slew limit (105 on the stream output,
+  up to 6.40 ns). Global-route probes outside the flow found the cause in
+  the layout, not in the ECO's repairs: the 98 antenna diodes of the route
+  stage alone make a full global route of the routed top detour those
+  nets, and with them taken out it routes them as the global-route stage
+  did. The column east of partition 3, where the stream output stands, is
+  routed at the global router's limit, so the top's ECO, which routes
+  every net again, cannot settle there (runs/gated_main_2.rst). More
+  routing room for the stream output, or an ECO that keeps the wires of
+  the nets it leaves alone, is the next step; neither has been tried. The
+  ECO's end, the top's final report, hand-off views, clock table and
+  sign-off run, and the own checks have not run on main's layout.
   No ECO script or metal patch of an earlier layout is kept: the ECO is a
   stage of the flow (`flow/eoc_top/eco.tcl`) and runs in every build.
 
