@@ -118,7 +118,8 @@ guides over 4,385 to 4,414 um by 648 to 907 um after the global-route
 stage and over 3,298 to 4,487 um by 202 to 1,325 um after round 1, and
 read 0.94 pF. Round 2 repaired 106 slew, 4 fanout and 19 capacitance
 misses (36 cells resized, 29 buffers on 82 nets), setup, and 14 hold
-endpoints, and was routing when this record was written.
+endpoints, and was stopped in its detailed route once the probes below
+had found the cause.
 
 Global-route probes
 -------------------
@@ -135,20 +136,37 @@ Database and change                             Wire length  buffer_q[175] guide
 5_route.odb, fill taken out                     2,801,599 um 3,312 to 4,464 x 187 to 1,310
 5_route.odb, ``pin_access`` first               2,801,599 um 3,312 to 4,464 x 187 to 1,310
 5_route.odb, the route stage's 98 diodes out    2,796,350 um 4,363 to 4,414 x 648 to 907
-5_1_grt.odb (the global-route stage's output)   2,796,350 um 4,363 to 4,414 x 648 to 907
+5_1_grt.odb (global-route stage's output)       2,796,350 um 4,363 to 4,414 x 648 to 907
 =============================================== ============ =============================
 
-The detours therefore do not need the ECO's repairs: the 98 antenna
-diodes that the route stage put in are enough to make a full global route
-of the same layout send unchanged stream nets round the column east of
-partition 3, and with them taken out the route gives the same wire length
-and the same guides for this net as a route of the global-route stage's
-database. That column, where the stream output stands, is routed at the
-global router's limit (the top's global route passes only with no
-reserve above Metal3), and the ECO, which routes every net again, changes
-the routes there in every round. A layout that gives the stream output
-more routing room, or an ECO that keeps the wires of the nets it does
-not change, has not been tried.
+Counting every net whose guide box exceeds its pin box by more than
+500 um (same sessions, Metal4 and above at no reserve):
+
+================================================= ====== ===============
+Guides                                            Nets   Worst (um)
+================================================= ====== ===============
+5_1_grt.odb as saved by the global-route stage    2      539
+4_cts.odb, routed afresh                          12     1,606
+5_1_grt.odb, routed afresh                        41     1,951
+5_1_grt.odb, ``pin_access`` first, afresh         41     1,951
+5_route.odb, afresh, Metal3 reserve 0.2           42     2,004
+5_route.odb, afresh, Metal3 reserve 0.1           41     1,938
+5_route.odb, afresh, Metal3 reserve 0             43     1,974
+================================================= ====== ===============
+
+The worst nets are the stream output's in every fresh route. The first
+table alone points at the route stage's diodes, but the count shows that
+any fresh global route of this placement, in a scratch session, detours
+stream nets by up to 2 mm, with or without those diodes and with less
+reserve on Metal3; the diodes only change which nets. The global-route
+stage's own route, which the route stage followed, had two such nets;
+what its session does differently was not found. The column east of
+partition 3, where the stream output stands, is routed at the global
+router's limit (the top's global route passes only with no reserve above
+Metal3), and the ECO, which routes every net again, gets such detours in
+every round, incremental or full. A layout that gives the stream output
+more routing room, or an ECO that keeps the wires of the nets it does not
+change, has not been tried.
 
 Since the full global route read worse after round 1 than the
 incremental one (setup -2.190 ns against -0.059 ns, 122 pins over the

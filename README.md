@@ -168,12 +168,13 @@ either level) pass.
   sent unchanged stream nets round the column too, and read setup
   -2.190 ns and 122 pins over the slew limit (105 on the stream output,
   up to 6.40 ns). Global-route probes outside the flow found the cause in
-  the layout, not in the ECO's repairs: the 98 antenna diodes of the route
-  stage alone make a full global route of the routed top detour those
-  nets, and with them taken out it routes them as the global-route stage
-  did. The column east of partition 3, where the stream output stands, is
-  routed at the global router's limit, so the top's ECO, which routes
-  every net again, cannot settle there (runs/gated_main_2.rst). More
+  the layout, not in the ECO's repairs: any fresh global route of the
+  top's placement, even without the ECO's cells, detours 12 to 43
+  nets by over 500 um, the worst of them the stream output's (up to
+  2 mm), where the global-route stage's own route had two. The column
+  east of partition 3, where the stream output stands, is routed at the
+  global router's limit, so the top's ECO, which routes every net again,
+  cannot settle there (runs/gated_main_2.rst). More
   routing room for the stream output, or an ECO that keeps the wires of
   the nets it leaves alone, is the next step; neither has been tried. The
   ECO's end, the top's final report, hand-off views, clock table and
