@@ -146,6 +146,7 @@ Counting every net whose guide box exceeds its pin box by more than
 Guides                                            Nets   Worst (um)
 ================================================= ====== ===============
 5_1_grt.odb as saved by the global-route stage    2      539
+4_cts.odb, the stage's global route repeated      10     1,622
 4_cts.odb, routed afresh                          12     1,606
 5_1_grt.odb, routed afresh                        41     1,951
 5_1_grt.odb, ``pin_access`` first, afresh         41     1,951
@@ -160,11 +161,18 @@ any fresh global route of this placement, in a scratch session, detours
 stream nets by up to 2 mm, with or without those diodes and with less
 reserve on Metal3; the diodes only change which nets. The global-route
 stage's own route, which the route stage followed, had two such nets;
-what its session does differently was not found. The column east of
+a session that repeats the stage's global route (the stage's hook with
+its diodes and detailed placement, ``pin_access``, ``global_route
+-congestion_iterations 30``) came to the stage's wire length exactly
+(2,655,468 um) with 10 such nets, the worst ``u_stream_output/net12501``
+at 1,622 um, so the stage meets the detours too; after its repair at
+global routing (80 slew misses, 82 buffers on 91 nets, then the
+incremental route of the changed nets) its saved guides had two. The
+column east of
 partition 3, where the stream output stands, is routed at the global
 router's limit (the top's global route passes only with no reserve above
-Metal3), and the ECO, which routes every net again, gets such detours in
-every round, incremental or full. A layout that gives the stream output
+Metal3), and the ECO, whose repairs and diodes touch nets in that column
+in every round, gets such detours in every round, incremental or full. A layout that gives the stream output
 more routing room, or an ECO that keeps the wires of the nets it does not
 change, has not been tried.
 

@@ -171,10 +171,11 @@ either level) pass.
   the layout, not in the ECO's repairs: any fresh global route of the
   top's placement, even without the ECO's cells, detours 12 to 43
   nets by over 500 um, the worst of them the stream output's (up to
-  2 mm), where the global-route stage's own route had two. The column
-  east of partition 3, where the stream output stands, is routed at the
-  global router's limit, so the top's ECO, which routes every net again,
-  cannot settle there (runs/gated_main_2.rst). More
+  2 mm); the global-route stage's own first route had 10, and its
+  saved guides two after its repair. The column east of partition 3,
+  where the stream output stands, is routed at the global router's limit,
+  so the top's ECO, whose repairs touch nets there in every round, cannot
+  settle there (runs/gated_main_2.rst). More
   routing room for the stream output, or an ECO that keeps the wires of
   the nets it leaves alone, is the next step; neither has been tried. The
   ECO's end, the top's final report, hand-off views, clock table and
