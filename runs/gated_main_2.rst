@@ -53,9 +53,8 @@ nets) and 7 hold endpoints, and after its route read:
 ========================= ========= ========= ========================
 After                     Setup ns  Hold ns   Pins over the slew limit
 ========================= ========= ========= ========================
-Route stage (before ECO)  -0.604    -0.004    293 lines of violators,
-                                              stream output 1.11 ns
-                                              at most
+Route stage (before ECO)  -0.604    -0.004    58, stream output
+                                              1.11 ns at most
 Round 1                   -0.059    +0.041    78 (65 stream output,
                                               up to 4.88 ns)
 Round 2                   -0.257    +0.059    67 (55 stream output,
@@ -91,11 +90,11 @@ minutes, and the antenna check then found 129 violations. The repair put
 (GRT-0009), taking the double-spacing rule off six clock nets (GRT-0273:
 ``clock_band_e_w_1_net``, ``clock_trunk_arm1_2_net``,
 ``clock_band_e_w_e_1_net``, ``clock_band_e_w_w_1_net``,
-``clock_band_e_2_net`` and ``clock_register_root_net``), and the detailed
-route that followed started from 28,660 violations. The ECO still had
-incremental global routing open from its start, which the antenna repair
-then served; in the route stage and in the incremental ECO the same
-repair rerouted only the nets it changed. The ECO was stopped there, and
+``clock_band_e_2_net`` and ``clock_register_root_net``), and the first
+iteration of the detailed route that followed reached 28,660 violations.
+The ECO still had incremental global routing open from its start, which
+the antenna repair then served; in the logs of the route stage and of the
+incremental ECO the same repair shows no such reroute (no GRT-0009 line). The ECO was stopped there, and
 commit 9cbf610 opens no incremental global route in the top's ECO.
 
 ECO with a full global route and no incremental route open

@@ -171,8 +171,8 @@ either level) pass.
   the layout, not in the ECO's repairs: any fresh global route of the
   top's placement, even without the ECO's cells, detours 12 to 43
   nets by over 500 um, the worst of them the stream output's (up to
-  2 mm); the global-route stage's own first route had 10, and its
-  saved guides two after its repair. The column east of partition 3,
+  2 mm); a repeat of the global-route stage's first route had 10, and
+  the stage's saved guides two after its repair. The column east of partition 3,
   where the stream output stands, is routed at the global router's limit,
   so the top's ECO, whose repairs touch nets there in every round, cannot
   settle there (runs/gated_main_2.rst). More
