@@ -246,8 +246,8 @@ Top floorplan
 
 The die follows from the partition outline:
 
-- Width: four partitions of 1064.64 um, three gaps of 35.04 um, a column
-  of 100.32 um east of partition 3 for the stream, and 11.52 um margins,
+- Width: four partitions of 1064.64 um, three gaps of 10.08 um, a column
+  of 175.20 um east of partition 3 for the stream, and 11.52 um margins,
   which gives 4487.04 um.
 - Height: the partition's 1065.96 um, a band of 226.80 um (60 rows) under
   it, a strip of 22.68 um (6 rows) over it for the row port buffers, and
@@ -257,7 +257,16 @@ The band holds the two-port SRAM (136.97 um) against the south edge of the
 core and an 89.8 um channel above its pins.
 
 - The partitions sit under the strip at R0, ``u_partition0`` to
-  ``u_partition3`` from west to east, 35.04 um apart.
+  ``u_partition3`` from west to east, 10.08 um apart. The gaps hold no
+  rows: the power grid script takes them out, since no supply stripe
+  reaches a row there and pdngen stops on them (PDN-0179).
+- The column east of partition 3 holds the stream output stage, whose
+  eight-beat buffer and output registers fill it from the band to the
+  strip. With gaps of 35.04 um the column was 100.32 um wide, and its
+  vertical routing ran at the global router's limit: every fresh global
+  route of the placed top sent 10 to 43 of its nets round the column, up
+  to 2 mm, and the top's ECO did not converge (gated_main_2). The gaps
+  were narrowed to widen the column by three quarters.
 - The two-port SRAMs sit under partitions 2 and 3, centred under each, at
   MX so that their pins face the merger and FIFO control in the band. Their
   east and west edges keep 40 um free of cells.
@@ -464,12 +473,13 @@ The plan of the specification, Clocking, is met as follows.
   the feed from the port is common to both levels. An H of equal arms
   along the band (arms of 1,116, 558, 279 and 140 um) gives 16 taps, one
   for each 279 um slice of the band. A branch along the band to the stream
-  column and an H up the column give 4 more taps, one for each 272 um of
-  its height. The sinks of each slice, the gaps between the partitions
-  included, hang on their tap through three levels of buffers over groups
-  of at most eight, cut by location across the longer side of each group,
-  so that every register is the same number of buffers from the root. The
-  row-buffer strip holds no clock sink.
+  column and an H up the column give 4 more taps, one for each quarter of
+  the height that the column's sinks fill, from the band to the highest
+  of them. The sinks of each slice hang on their tap through three levels
+  of buffers over groups of at most eight, cut by location across the
+  longer side of each group, so that every register is the same number of
+  buffers from the root. The gaps between the partitions and the
+  row-buffer strip hold no clock sink.
 - The top's clock gates are split before the tree as the partition's are,
   and the ``clk_cfg`` gate, found by its output net, is left out. Each
   gate clone takes the place of a buffer one level above the leaves in the

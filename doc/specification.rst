@@ -291,11 +291,11 @@ The die is about 4.5 x 1.35 mm and is set from the first synthesis.
 - The north edge carries, west to east, the four row buses above their
   partitions in column order, then ``m_axis_*`` at the east end beside the
   link block. AXI4-Lite, clocks, resets and scan enter on the west edge.
-- The partitions line the north edge unmirrored, 30 to 40 um apart (at most
+- The partitions line the north edge unmirrored, 10 um apart (at most
   50 um). A band under them holds the top's logic: clock root and
   configuration at the west end, relays under each partition, and the two
   two-port SRAMs, merger and output FIFO control under partitions 2 and 3. A
-  column about 100 um wide east of partition 3 carries the stream to its pins.
+  column about 175 um wide east of partition 3 carries the stream to its pins.
 - The output FIFO's read registers (``read_data``) stand at their SRAM's
   ``B_DOUT`` pins (review finding DR6), one row above the pin edge, put
   there after global placement by ``flow/eoc_top/read_registers.tcl``.

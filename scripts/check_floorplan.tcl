@@ -238,7 +238,7 @@ if {$design eq "eoc_top"} {
         if {$strip < 7.5 || $strip > 30.0} { fail "[$inst getName] stands $strip um from the north edge of the core" }
         if {$last ne ""} {
             set gap [um [expr {[$box xMin] - [$last xMax]}]]
-            if {$gap < 30.0 || $gap > 50.0} { fail "[$inst getName] stands $gap um from its west neighbour" }
+            if {$gap < 10.0 || $gap > 50.0} { fail "[$inst getName] stands $gap um from its west neighbour" }
         }
         set last $box
         set span($index) [list [$box xMin] [$box xMax]]

@@ -173,9 +173,9 @@ proc build_partition_trunk {} {
 }
 
 # REGISTER TREE
-# The top's own sinks lie in three places: the band under the partitions,
-# the gaps between them, and the stream column east of the last one. The
-# row-buffer strip holds no sink. The tree builder's register tree was 22
+# The top's own sinks lie in two places: the band under the partitions and
+# the stream column east of the last one. The gaps between the partitions
+# have no rows, and the row-buffer strip holds no sink. The tree builder's register tree was 22
 # buffers deep and spread 0.6 ns, so it is replaced by one of our own: an
 # H of equal arms along the band with 16 taps, a second H up the column
 # with 4 taps, and under each tap three levels of buffers over groups of at
@@ -333,20 +333,30 @@ proc build_register_tree {} {
     set root_net [[$root findITerm X] getNet]
     set band_root [create_clock_buffer clock_band_root $middle $band_y]
     [$band_root findITerm A] connect $root_net
+    # The column's H spans the height that its sinks fill, from the band up
+    # to the highest of them: the stream output stage stands in the lower
+    # three quarters of the column, and an H over the full height left its
+    # north tap without a sink.
+    set column_top $south
+    foreach iterm [concat $registers $gates] {
+        lassign [$iterm getAvgXY] found x y
+        if {$x > $east && $y > $south} { set column_top [expr {max($column_top, $y)}] }
+    }
+    if {$column_top == $south} { error "no clock sink in the stream column" }
+    set column_span [expr {double($column_top - $south) + 1}]
     set column_x [expr {($east + [$core xMax]) / 2}]
-    set column_y [expr {($south + [$core yMax]) / 2}]
+    set column_y [expr {round($south + $column_span / 2)}]
     set column_feed [trunk_chain $root_net $middle $band_y $column_x $band_y clock_column_feed]
     set column_root [trunk_chain $column_feed $column_x $band_y $column_x $column_y clock_column_root]
 
     set band_nets [build_h_tree [[$band_root findITerm X] getNet] x $middle $band_y \
         [expr {double([$core xMax] - [$core xMin])}] $::band_taps clock_band]
-    set column_nets [build_h_tree $column_root y $column_y $column_x \
-        [expr {double([$core yMax] - $south)}] $::column_taps clock_column]
+    set column_nets [build_h_tree $column_root y $column_y $column_x $column_span $::column_taps clock_column]
 
     # Each sink goes to the tap of its slice, the column's by height and
     # the rest by position along the band.
     set band_width [expr {double([$core xMax] - [$core xMin]) / $::band_taps}]
-    set column_height [expr {double([$core yMax] - $south) / $::column_taps}]
+    set column_height [expr {$column_span / $::column_taps}]
     set slices {}
     foreach kind {registers gates} {
         foreach iterm [set $kind] {

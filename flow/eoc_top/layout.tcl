@@ -1,7 +1,7 @@
 # PARTITION SLOTS
-# The four copies sit under the row-buffer strip, west to east, 35 um apart.
-# The column left east of them carries the stream to its pins.
-set ::partition_gap 35.04
+# The four copies sit under the row-buffer strip, west to east, 10 um apart.
+# The column left east of them, 175 um wide, carries the stream to its pins.
+set ::partition_gap 10.08
 set ::row_buffer_strip 22.68
 
 proc partition_slot {index} {

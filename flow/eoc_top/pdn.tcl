@@ -1,3 +1,25 @@
+source [file dirname [info script]]/layout.tcl
+
+# GAPS
+# The rows left between two partitions are 5 um wide, and no supply stripe
+# can reach them there, so they are taken out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gap_rows 0
+foreach index {0 1 2} {
+    lassign [partition_slot $index] x0 y0 x1 y1
+    lassign [partition_slot [expr {$index + 1}]] next_x0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < round($x1 * $dbu) || [$box xMax] > round($next_x0 * $dbu)} continue
+        if {[$box yMin] < round($y0 * $dbu) || [$box yMax] > round($y1 * $dbu)} continue
+        odb::dbRow_destroy $row
+        incr gap_rows
+    }
+}
+if {!$gap_rows} { error "no rows found between the partitions" }
+puts "Rows taken out between the partitions: $gap_rows"
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
