@@ -31,10 +31,10 @@ AXI4 handshake, so that a `rst_cfg_n` fall between READY and the handshake
 edge leaves every register as it was (runs/rtl_freeze.rst); and scan chains
 that leave out only the two reset synchronizers and the `clk_cfg` toggle
 register, chosen by name, where the gated partition had also lost its
-end-of-frame mark flop (implementation note, Scan). Main is laid out
-from an empty build folder as run gated_main_2 (runs/gated_main_2.rst),
-after gated_main_1 (runs/gated_main_1.rst) lost its build folder. It
-is **not signed off**: the partition's sign-off fails its port skew
+end-of-frame mark flop (implementation note, Scan). Main's partition is laid out
+as run gated_main_2 (runs/gated_main_2.rst) and its top, on the wider
+stream column, as gated_main_3 (runs/gated_main_3.rst), whose ECO has
+not finished. It is **not signed off**: the partition's sign-off fails its port skew
 (0.519 ns against 0.5 ns) and the gated partition's flops alone spread
 0.84 ns at the slow corner against the skew limit of 0.7 ns (Open items).
 The figures of the table below are release 1.0.1's unless a gated_main run
@@ -152,34 +152,22 @@ either level) pass.
   more cell area. None of the probes is in the flow. The views also lie
   outside the specification's budget of 1.10 to 1.40 ns behind the pin
   (Clocking), which stays as it is, as does the skew limit.
-- The top of gated_main_1 and gated_main_2 is routed after its global
-  routing has been given more capacity on Metal3 and above (the gated
-  stream buffer spread into the strip over partition 3 and overflowed 7
-  gcell edges there). Its own registers spread 0.544 ns on the global
-  routes against the 0.3 ns that the specification allows. Its ECO reads
-  setup -0.604 ns at its extraction (`scan_enable` through a chain of
-  `sg13g2_buf_1` repeaters). With an incremental global route in each
-  round, the ECO did not converge: unchanged stream-output nets in the
-  column east of partition 3 were sent round the full column (up to
-  1.02 pF against 0.6 pF), and 78, then 67 pins broke the slew limit
-  after rounds 1 and 2, with setup -0.059 ns and then -0.257 ns. A full
-  global route in each round, with no incremental route open (commits
-  ffc22ef and 9cbf610), did not mend it and is taken back: its round 1
-  sent unchanged stream nets round the column too, and read setup
-  -2.190 ns and 122 pins over the slew limit (105 on the stream output,
-  up to 6.40 ns). Global-route probes outside the flow found the cause in
-  the layout, not in the ECO's repairs: any fresh global route of the
-  top's placement, even without the ECO's cells, detours 12 to 43
-  nets by over 500 um, the worst of them the stream output's (up to
-  2 mm); a repeat of the global-route stage's first route had 10, and
-  the stage's saved guides two after its repair. The column east of partition 3,
-  where the stream output stands, is routed at the global router's limit,
-  so the top's ECO, whose repairs touch nets there in every round, cannot
-  settle there (runs/gated_main_2.rst). More
-  routing room for the stream output, or an ECO that keeps the wires of
-  the nets it leaves alone, is the next step; neither has been tried. The
-  ECO's end, the top's final report, hand-off views, clock table and
-  sign-off run, and the own checks have not run on main's layout.
+- The top of gated_main_1 and gated_main_2 was routed on a stream column
+  of 100.32 um east of partition 3, where global routing ran at its limit:
+  fresh global routes detoured 10 to 43 stream nets by over 500 um, and
+  the top's ECO did not converge (runs/gated_main_2.rst). Main now places
+  the partitions 10.08 um apart, which widens the column to 175.20 um in
+  the same die (gated_main_3, runs/gated_main_3.rst): the top's global
+  route reads setup +0.217 ns and hold +0.119/+0.031 ns with no overflow
+  and no net detoured by over 500 um, and its detailed route ends with no
+  violation. The top's ECO reads setup -1.149 ns at its extraction
+  (`scan_enable` buffers of the merger, slew up to 2.60 ns); its first
+  round was still in its antenna repair when this was written, with
+  detailed routes that start from about 50,000 violations and take over
+  an hour each. The top's own registers spread 0.331 ns on the global
+  routes against the 0.3 ns allowed. The ECO's end, the top's final
+  report, hand-off views, clock table and sign-off run, and the own
+  checks have not run on main's layout.
   No ECO script or metal patch of an earlier layout is kept: the ECO is a
   stage of the flow (`flow/eoc_top/eco.tcl`) and runs in every build.
 
