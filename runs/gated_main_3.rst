@@ -44,11 +44,14 @@ Stage              Setup WNS  Hold WNS   Hold WNS   Note
                    slow (ns)  slow (ns)  fast (ns)
 ================== ========== ========== ========== ==========================
 Placement          -0.055     n/a        n/a        gated_main_2: -0.074
-Clock tree         -0.064     -0.074     -0.396     before the stage's repair
+Clock tree         -0.064     -0.074     -0.396     hold repaired at global
+                                                    route
 Global route       +0.217     +0.119     +0.031     0 overflow, 2,569,557 um
                                                     (gated_main_2: +0.030,
                                                     -0.058, 2,655,468 um)
-ECO extraction     -1.149     +0.024                40 slew lines, worst
+ECO extraction     -1.149     +0.024                hold is the worst of both
+                                                    corners; 36 pins over the slew
+                                                    limit, worst
                                                     2.60 ns on the merger's
                                                     ``scan_enable`` buffers
 ================== ========== ========== ========== ==========================
@@ -59,7 +62,8 @@ against 0.544 ns in gated_main_2 and the 0.3 ns limit.
 Detours: neither the global-route stage's saved guides nor a fresh global
 route of ``5_1_grt.odb`` (probe outside the flow, Metal3 reserve 0.2, none
 above) has a net whose guide box exceeds its pin box by over 500 um; in
-gated_main_2 the same probes found 2 and 10 to 43.
+gated_main_2 the stage's guides had 2, a repeat of the stage's route 10,
+and fresh global routes 12 to 43.
 
 Detailed route: 48 min 46 s at 14 threads, 0 violations after its antenna
 rounds.
@@ -68,8 +72,9 @@ ECO, round 1 (running at the end of this record): the repair fixed 88 nets
 (177 resized, 48 buffers) and 453 hold buffers. Its incremental global
 route stopped on GRT-0232 and the script routed every net again; the
 detailed route reached 0 violations, and its antenna repair (77, then 99
-violations) started detailed routes from 48,240 and 61,510 violations,
-each taking over an hour. No figure after round 1 was read before this
+violations) started detailed routes from 48,240 and 61,510 violations.
+The ECO started at about 11:15 UTC; at 14:26 UTC the detailed route after
+the second antenna repair was still running. No figure after round 1 was read before this
 record was written.
 
 Not run on this layout: the rest of the ECO, the top's final stage and

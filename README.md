@@ -154,7 +154,7 @@ either level) pass.
   (Clocking), which stays as it is, as does the skew limit.
 - The top of gated_main_1 and gated_main_2 was routed on a stream column
   of 100.32 um east of partition 3, where global routing ran at its limit:
-  fresh global routes detoured 10 to 43 stream nets by over 500 um, and
+  fresh global routes detoured 12 to 43 nets by over 500 um, the worst on the stream output, and
   the top's ECO did not converge (runs/gated_main_2.rst). Main now places
   the partitions 10.08 um apart, which widens the column to 175.20 um in
   the same die (gated_main_3, runs/gated_main_3.rst): the top's global
@@ -163,8 +163,8 @@ either level) pass.
   violation. The top's ECO reads setup -1.149 ns at its extraction
   (`scan_enable` buffers of the merger, slew up to 2.60 ns); its first
   round was still in its antenna repair when this was written, with
-  detailed routes that start from about 50,000 violations and take over
-  an hour each. The top's own registers spread 0.331 ns on the global
+  detailed routes after its antenna repairs that started from 48,240 and
+  61,510 violations. The top's own registers spread 0.331 ns on the global
   routes against the 0.3 ns allowed. The ECO's end, the top's final
   report, hand-off views, clock table and sign-off run, and the own
   checks have not run on main's layout.
