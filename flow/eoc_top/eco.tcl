@@ -199,6 +199,21 @@ for {set round 1} {1} {incr round} {
     # 1 mm from a free row, as at global routing.
     eco_legalize $before -max_displacement {1500 1500}
 
+    # GLOBAL ROUTE OF EVERY NET
+    # At the top the incremental router stopped on GRT-0232 where a full
+    # global route of the same layout had no overflow. eco_route then routed
+    # every net in full, but the failed close left the incremental mode open,
+    # and each antenna repair after the detailed route routed all 27,000
+    # nets globally again (GRT-0009), so that each of its detailed routes
+    # started from about 50,000 violations and took over an hour
+    # (gated_main_3). The top therefore closes the incremental mode itself,
+    # with congestion allowed, routes every net globally as the fallback
+    # did, and opens an empty incremental mode, which eco_route closes with
+    # nothing to route. Every wire is routed again in detail anyway.
+    global_route -end_incremental -allow_congestion
+    global_route -verbose
+    global_route -start_incremental
+
     # The database is written with its fill. The next round starts as the
     # first did, with the fill taken out and incremental routing open ahead
     # of the extraction: removing cells under read parasitics stopped the
