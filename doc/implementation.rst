@@ -844,23 +844,25 @@ wire that missed the SRAM inputs' 0.6 ns slew limit after routing.
 The repair runs in up to three rounds. Each round repairs slew and hold,
 and setup to 0.05 ns where it is missed, legalizes the new and resized
 cells, routes every signal wire again from the guides and extracts the
-result. Global routing of a round is incremental. When it stops on
-congestion (GRT-0232), as it did at the top with the read registers at
-the SRAM pins, every net is routed globally again, which found no
-overflow on the same layout. At the top of main the column east of
-partition 3, where the stream output stands, is routed at the global
-router's limit, and a round's global route, incremental or full, sends
-unchanged stream nets round the column (up to 1.02 pF for pins 454 um
-apart), so the top's ECO does not converge there (runs/gated_main_2.rst).
+result. At the partition a round's global route is incremental. At the
+top the incremental router stopped on congestion (GRT-0232) where a full
+global route of the same layout found no overflow, and crashed when
+allowed congestion. The failed close left the incremental mode open, so
+that each antenna repair routed all 27,000 nets globally again and its
+detailed route started from about 50,000 violations (gated_main_3). The
+top's ECO therefore runs the global router outside incremental mode: it
+routes the nets that have no wire, those that the round created or
+changed, the others keep the route stage's guides, and each antenna
+repair then routes only its diodes' nets again.
 The buffers at the partition outputs took setup to -0.148 ns and
 -0.047 ns before repair in top_routed_4 and top_routed_5. A further round
 runs only when slew, setup or hold misses remain after a round's routes,
 which can bring misses of their own through new wires and the router's
 antenna diodes: in make_signoff_2 a scan net with three diodes came out at
 1.098 ns against the 1.0 ns limit. Each round starts as the first does,
-with the fill taken out and incremental routing open ahead of the
-extraction, because removing the fill under read parasitics stopped the
-next round's repair (EST-0104). The stage fails on any slew,
+with the fill taken out ahead of the extraction, because removing the
+fill under read parasitics stopped the next round's repair (EST-0104).
+The stage fails on any slew,
 capacitance, setup or hold miss left after the last round. Fanout is not
 checked, since the router's diodes raise it and sign-off does not count
 them. Capacitance counts since the read registers stand at the two-port

@@ -47,9 +47,9 @@ set block [ord::get_db_block]
 remove_fillers
 set before [eco_state]
 
-# Every change from here on is routed again by the incremental global
-# router.
-global_route -start_incremental
+# The top opens no incremental global route ahead of its repairs: each
+# round routes its changed nets globally before eco_route (GLOBAL ROUTE OF
+# THE CHANGED NETS below).
 
 # CLOCK REPORT AND TRIM
 # The tree stage's arrivals on the extracted wires are reported, the
@@ -199,29 +199,30 @@ for {set round 1} {1} {incr round} {
     # 1 mm from a free row, as at global routing.
     eco_legalize $before -max_displacement {1500 1500}
 
-    # GLOBAL ROUTE OF EVERY NET
-    # At the top the incremental router stopped on GRT-0232 where a full
-    # global route of the same layout had no overflow. eco_route then routed
-    # every net in full, but the failed close left the incremental mode open,
-    # and each antenna repair after the detailed route routed all 27,000
-    # nets globally again (GRT-0009), so that each of its detailed routes
-    # started from about 50,000 violations and took over an hour
-    # (gated_main_3). The top therefore closes the incremental mode itself,
-    # with congestion allowed, routes every net globally as the fallback
-    # did, and opens an empty incremental mode, which eco_route closes with
-    # nothing to route. Every wire is routed again in detail anyway.
-    global_route -end_incremental -allow_congestion
+    # GLOBAL ROUTE OF THE CHANGED NETS
+    # The incremental router stopped on GRT-0232 at the top, where a full
+    # global route of the same layout had no overflow, and it crashed when
+    # allowed congestion (vector range check). eco_route then routed every
+    # net in full, but the failed close left the incremental mode open, and
+    # each antenna repair after the detailed route routed all 27,000 nets
+    # globally again (GRT-0009), so that each of its detailed routes started
+    # from about 50,000 violations and took over an hour (gated_main_3). The
+    # top therefore runs the global router outside incremental mode here. It
+    # routes only the nets that have no wire, those that the round created
+    # or changed (678 in the first round of gated_main_3), and the others
+    # keep the route stage's guides. An empty incremental mode is then
+    # opened, which eco_route closes with nothing to route. Every wire is
+    # routed again in detail anyway.
     global_route -verbose
     global_route -start_incremental
 
     # The database is written with its fill. The next round starts as the
-    # first did, with the fill taken out and incremental routing open ahead
-    # of the extraction: removing cells under read parasitics stopped the
-    # next round's repair (EST-0104).
+    # first did, with the fill taken out ahead of the extraction: removing
+    # cells under read parasitics stopped the next round's repair
+    # (EST-0104).
     eco_route
     remove_fillers
     set before [eco_state]
-    global_route -start_incremental
     extract_and_report "After ECO round $round"
     report_clock_arrivals
     report_trimmed_clock
