@@ -178,9 +178,15 @@ foreach net [$block getNets] {
 # them, so their parasitics fall back to the estimate (EST-0027 is expected).
 # The routed result is extracted again, and up to two more rounds repair
 # what the new wires and the router's antenna diodes brought: in make_signoff_2 a
-# scan net with three diodes came out at 1.098 ns against 1.0 ns. Setup is
-# repaired only where it is missed: the buffers at the partition outputs
-# took it to -0.148 ns at the slow corner in top_routed_4.
+# scan net with three diodes came out at 1.098 ns against 1.0 ns.
+#
+# Setup is repaired where its slack is under 0.35 ns. A round's repair
+# judges the nets it changes on their placement estimate, and the routed
+# result came out 0.085 to 0.33 ns worse on the merger's entry_q paths:
+# repaired to +0.067, +0.054 and +0.054 ns, routed at -0.143, -0.031 and
+# -0.278 ns in the three rounds of gated_main_3's ECO, which therefore
+# ended with setup missed. Those rounds repaired to 0.05 ns and only where
+# setup was missed.
 #
 # Hold is repaired to 0.08 ns. Flat timing through both levels, on the
 # hand-off SPEF, read the row bus 0.047 ns worse than sign-off read it on
@@ -189,10 +195,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_US
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set hold_margin 0.08
+set setup_margin 0.35
 set initial $before
 for {set round 1} {1} {incr round} {
     repair_design_helper
-    if {[sta::worst_slack_cmd max] < 0} { repair_timing -setup -setup_margin 0.05 -verbose }
+    if {[sta::worst_slack_cmd max] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -verbose
+    }
     repair_timing -hold -hold_margin $hold_margin -verbose
 
     # Repair buffers on the stream's nets over partition 3 can stand up to
