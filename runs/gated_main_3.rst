@@ -68,14 +68,60 @@ and fresh global routes 12 to 43.
 Detailed route: 48 min 46 s at 14 threads, 0 violations after its antenna
 rounds.
 
-ECO, round 1 (running at the end of this record): the repair fixed 88 nets
+ECO, first attempt (commit 1554227, stopped): the repair fixed 88 nets
 (177 resized, 48 buffers) and 453 hold buffers. Its incremental global
 route stopped on GRT-0232 and the script routed every net again; the
 detailed route reached 0 violations, and its antenna repair (77, then 99
 violations) started detailed routes from 48,240 and 61,510 violations.
-The ECO started at about 11:15 UTC; at 14:26 UTC the detailed route after
-the second antenna repair was still running. No figure after round 1 was read before this
-record was written.
+The log shows why: the failed close of the incremental global route left
+the incremental mode open, and each antenna repair then routed all 27,161
+nets globally again (``GRT-0009 rerouting 27161 nets``), where the route
+stage's antenna repair rerouted only its diodes' nets. The first attempt
+ran from about 11:15 UTC until the session stopped, in the second
+antenna-repair route.
+
+ECO, second attempt (commits 11050df and 80e7980, 14 threads, 15:13 to
+18:17 UTC): closing the incremental mode with ``-allow_congestion``
+crashed the router (``vector::_M_range_check``). The top's ECO now runs
+the global router outside incremental mode before ``eco_route``: that
+routes only the nets without wire, those that the round created or
+changed, and the rest keep the route stage's guides. Every antenna repair
+then rerouted only its diodes' nets.
+
+===== ======== ===== ========= ============ ========== ========== =========
+Round Repair   Hold  Nets      Antenna      Setup WNS  Hold WNS   Own regs
+      (resized buffers routed  repairs      slow (ns)  both (ns)  margin
+      /buffers)      globally  (violations)                       (ns)
+===== ======== ===== ========= ============ ========== ========== =========
+1     177/48   453   678       34, 6, 0     -0.143     +0.050     -0.069
+2     32/12    459   471       37, 2, 0     -0.031     +0.065     -0.041
+3     13/5     59    64        17, 2, 0     -0.278     +0.081     -0.089
+===== ======== ===== ========= ============ ========== ========== =========
+
+Setup and hold are the ECO's own extraction after each round's route
+(sign-off's corner scaling). "Own regs margin" is the trim script's
+margin of the top's own registers to their window; negative means the
+spread exceeds it. Each round's main detailed route took 32 to 38 min and
+started from about 20,000 violations, since every signal wire is routed
+again; the antenna-repair routes took 18:57, 1:06 (round 1), 7:49,
+1:04 (round 2), 30:56 and 1:10 (round 3), against 77 min for the one that
+finished in the first attempt. The stage changed 1,497 cells and stopped on
+``setup misses left after the ECO``.
+
+Each round's repair reached +0.067, +0.052 and +0.054 ns on its estimate
+of the changed nets, and the routed result came out 0.083 to 0.33 ns
+worse. The next round's repair began at ``clock_gate_clone_69/SCE``
+(-0.138 ns, round 2) and at ``u_merger/entry_q[397]`` (-0.310 ns after
+its slew repair, round 3). The worst path after
+round 3 (probe on the stage's ``6_1_fill.odb`` and its extraction, slow
+corner) runs from ``u_merger/entry_q[401]`` to ``u_merger/entry_q[397]``:
+launched at 3.397 ns and captured at 3.053 ns, through 19 levels of logic
+and a chain of ``sg13g2_buf_1`` fanout and placement buffers (about
+0.35 ns each), arriving at 10.186 ns against 9.907 ns required.
+
+Commit 9a40dc7 therefore repairs setup to 0.35 ns wherever the slack is
+under that, and the ECO was started again from ``5_route.odb`` at
+18:19 UTC.
 
 Not run on this layout: the rest of the ECO, the top's final stage and
 hand-off, check-clock, the hand-off tables, views, the top's sign-off,

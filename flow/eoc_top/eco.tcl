@@ -182,10 +182,10 @@ foreach net [$block getNets] {
 #
 # Setup is repaired where its slack is under 0.35 ns. A round's repair
 # judges the nets it changes on their placement estimate, and the routed
-# result came out 0.085 to 0.33 ns worse on the merger's entry_q paths:
-# repaired to +0.067, +0.054 and +0.054 ns, routed at -0.143, -0.031 and
-# -0.278 ns in the three rounds of gated_main_3's ECO, which therefore
-# ended with setup missed. Those rounds repaired to 0.05 ns and only where
+# result came out 0.083 to 0.33 ns worse: repaired to +0.067, +0.052 and
+# +0.054 ns, routed at -0.143, -0.031 and -0.278 ns (the last on the
+# merger's entry_q paths) in the three rounds of gated_main_3's ECO, which
+# therefore ended with setup missed. Those rounds repaired to 0.05 ns and only where
 # setup was missed.
 #
 # Hold is repaired to 0.08 ns. Flat timing through both levels, on the
