@@ -842,7 +842,8 @@ its placement. Without it such a net fell back to wire load models, and
 wire that missed the SRAM inputs' 0.6 ns slew limit after routing.
 
 The repair runs in up to three rounds. Each round repairs slew and hold,
-and setup to 0.05 ns where it is missed, legalizes the new and resized
+and setup where its slack is under a margin (0.05 ns at the partition,
+0.35 ns at the top), legalizes the new and resized
 cells, routes every signal wire again from the guides and extracts the
 result. At the partition a round's global route is incremental. At the
 top the incremental router stopped on congestion (GRT-0232) where a full
@@ -853,7 +854,13 @@ detailed route started from about 50,000 violations (gated_main_3). The
 top's ECO therefore runs the global router outside incremental mode: it
 routes the nets that have no wire, those that the round created or
 changed, the others keep the route stage's guides, and each antenna
-repair then routes only its diodes' nets again.
+repair then routes only its diodes' nets again. The top's setup margin
+was raised from 0.05 ns after the three rounds of gated_main_3's second
+ECO attempt, repaired to 0.05 ns, routed 0.083 to 0.33 ns worse and ended
+at -0.278 ns on the merger's ``entry_q`` paths. At 0.35 ns the routed
+result lost about as much again (-0.013 and -0.008 ns after rounds 1
+and 2 of the third attempt), so the margin alone does not close the top's
+ECO (runs/gated_main_3.rst).
 The buffers at the partition outputs took setup to -0.148 ns and
 -0.047 ns before repair in top_routed_4 and top_routed_5. A further round
 runs only when slew, setup or hold misses remain after a round's routes,

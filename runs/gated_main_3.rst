@@ -88,15 +88,15 @@ routes only the nets without wire, those that the round created or
 changed, and the rest keep the route stage's guides. Every antenna repair
 then rerouted only its diodes' nets.
 
-===== ======== ===== ========= ============ ========== ========== =========
-Round Repair   Hold  Nets      Antenna      Setup WNS  Hold WNS   Own regs
-      (resized buffers routed  repairs      slow (ns)  both (ns)  margin
-      /buffers)      globally  (violations)                       (ns)
-===== ======== ===== ========= ============ ========== ========== =========
-1     177/48   453   678       34, 6, 0     -0.143     +0.050     -0.069
-2     32/12    459   471       37, 2, 0     -0.031     +0.065     -0.041
-3     13/5     59    64        17, 2, 0     -0.278     +0.081     -0.089
-===== ======== ===== ========= ============ ========== ========== =========
+====== ========== ======== ========= ============ ========== ========== ==========
+Round  Repair     Hold     Nets      Antenna      Setup WNS  Hold WNS   Own regs
+       resized/   buffers  routed    repairs      slow (ns)  both (ns)  margin
+       buffers             globally  (violations)                       (ns)
+====== ========== ======== ========= ============ ========== ========== ==========
+1      177/48     453      678       34, 6, 0     -0.143     +0.050     -0.069
+2      32/12      459      471       37, 2, 0     -0.031     +0.065     -0.041
+3      13/5       59       64        17, 2, 0     -0.278     +0.081     -0.089
+====== ========== ======== ========= ============ ========== ========== ==========
 
 Setup and hold are the ECO's own extraction after each round's route
 (sign-off's corner scaling). "Own regs margin" is the trim script's
@@ -121,9 +121,39 @@ and a chain of ``sg13g2_buf_1`` fanout and placement buffers (about
 
 Commit 9a40dc7 therefore repairs setup to 0.35 ns wherever the slack is
 under that, and the ECO was started again from ``5_route.odb`` at
-18:19 UTC.
+18:19 UTC (third attempt, 14 threads). Its comment's figures were
+corrected at 18:19 while it ran (commit 276d4d6, comments only), and the
+stage's stamp was renewed by hand then, so that the build does not run it
+again for that change.
+
+ECO, third attempt, round 1: 177 resized and 48 buffers for slew, setup
+repaired from -0.426 to +0.295 ns on the estimate (365 endpoints, 25
+resized, 5 buffers), 453 hold buffers, 682 nets routed globally. The
+detailed route took 37:57, its antenna repairs (52, then 1 violation)
+17:16 and 0:48. On the round's extraction setup read -0.013 ns and hold
++0.061 ns, the trim script's own-register margin -0.085 ns: the routed
+result again came out 0.31 ns worse than the repair's estimate, on the
+merger's ``entry_q`` paths. Round 2 repaired setup from -0.118 ns after
+its slew repair (73 endpoints) to +0.351 ns on the estimate and added 276
+hold buffers; 296 nets were routed globally, the detailed route took
+28:44 and its antenna repair (26 violations) 7:25. On round 2's
+extraction setup read -0.008 ns and hold +0.073 ns (own-register margin
+-0.075 ns). Round 3 was running when this record was written (20:05
+UTC), with 47 nets routed globally.
+
+Across both attempts the routed setup came out at -0.143, -0.031,
+-0.278, -0.013 and -0.008 ns, whether the repair had reached +0.05 or
++0.35 ns on its estimate: the routed result lost about as much as the
+margin gave (0.31 and 0.36 ns in the third attempt). A wider margin
+alone therefore does not close the ECO. Not yet read: whether the loss
+sits in the repaired cells' wires, in the unchanged nets that every
+round routes again in detail, or in the clock arrivals at the merger,
+which the trim script shows moving from round to round.
 
 Not run on this layout: the rest of the ECO, the top's final stage and
 hand-off, check-clock, the hand-off tables, views, the top's sign-off,
 the partition's ``rebuilt`` with committed views, check-scan, the own
 checks and report-paths.
+
+.ci/run passed on commit 80e7980 from a fresh clone with an empty HOME:
+17 of 17 targets in 28 min 12 s at ``SIGNOFF_CORES=2``, beside the ECO.

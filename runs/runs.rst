@@ -69,6 +69,8 @@ gated_main_1, ECO round 1    eoc_top       ECO       -0.059   n/a      +0.041   
 gated_main_2                 eoc_partition sign-off  +0.018   0        +0.032    0         0     358,446
 gated_main_2, incr. ECO r. 2 eoc_top       ECO       -0.257   n/a      +0.059    0         n/a   n/a
 gated_main_3, global route   eoc_top       grt       +0.217   0        +0.119    0         n/a   n/a
+gated_main_3, ECO round 3    eoc_top       ECO       -0.278   n/a      +0.081    0         n/a   n/a
+gated_main_3, 3rd ECO r. 2   eoc_top       ECO       -0.008   n/a      +0.073    0         n/a   n/a
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -91,7 +93,7 @@ the late gated registers, 4a to 4d), gated_main_1.rst (main with the
 gated RTL, the configuration slave's handshake mend and scan by name, both
 levels from an empty build folder), gated_partition_5.rst (the depth of
 the gated branches in gated_main_1, and tree-stage probes 5a to 5d),
-gated_main_3.rst (the top on a 175 um stream column), gated_main_2.rst (main laid out again from an empty build folder, and
+gated_main_3.rst (the top on a 175 um stream column, and its ECO in three attempts), gated_main_2.rst (main laid out again from an empty build folder, and
 the top's ECO with a full global route in each round). The ECO rows of top_routed_4, top_routed_5,
 top_routed_8 and top_routed_9 are the ECO's own scaled extraction after
 its last round. The top's setup of make_signoff_6 is +0.0007 ns (a reset

@@ -34,7 +34,7 @@ register, chosen by name, where the gated partition had also lost its
 end-of-frame mark flop (implementation note, Scan). Main's partition is laid out
 as run gated_main_2 (runs/gated_main_2.rst) and its top, on the wider
 stream column, as gated_main_3 (runs/gated_main_3.rst), whose ECO has
-not finished. It is **not signed off**: the partition's sign-off fails its port skew
+not closed setup (-0.008 ns after its latest finished round). It is **not signed off**: the partition's sign-off fails its port skew
 (0.519 ns against 0.5 ns) and the gated partition's flops alone spread
 0.84 ns at the slow corner against the skew limit of 0.7 ns (Open items).
 The figures of the table below are release 1.0.1's unless a gated_main run
@@ -161,13 +161,24 @@ either level) pass.
   route reads setup +0.217 ns and hold +0.119/+0.031 ns with no overflow
   and no net detoured by over 500 um, and its detailed route ends with no
   violation. The top's ECO reads setup -1.149 ns at its extraction
-  (`scan_enable` buffers of the merger, slew up to 2.60 ns); its first
-  round was still in its antenna repair when this was written, with
-  detailed routes after its antenna repairs that started from 48,240 and
-  61,510 violations. The top's own registers spread 0.331 ns on the global
-  routes against the 0.3 ns allowed. The ECO's end, the top's final
-  report, hand-off views, clock table and sign-off run, and the own
-  checks have not run on main's layout.
+  (`scan_enable` buffers of the merger, slew up to 2.60 ns). Its global
+  route now runs outside incremental mode, so that its antenna repairs
+  reroute only their diodes' nets (commits 11050df and 80e7980). With
+  that, its three rounds, repairing setup to 0.05 ns, routed at -0.143,
+  -0.031 and -0.278 ns setup (hold +0.050 to +0.081 ns), and the stage
+  stopped on setup: each round's routed result came out 0.083 to 0.33 ns
+  worse than its repair's estimate, last on the merger's `entry_q` paths
+  (runs/gated_main_3.rst). The ECO now repairs setup to 0.35 ns (commit
+  9a40dc7) and was started again: its first two rounds routed at -0.013
+  and -0.008 ns setup (hold +0.061 and +0.073 ns), having repaired to
+  +0.295 and +0.351 ns on their estimates, and its third round was
+  running at this landing. A wider margin alone does not close it; where
+  the loss arises has not been read.
+  The top's own registers spread 0.331 ns on the global routes against
+  the 0.3 ns allowed, and the trim script's margin to their window was
+  -0.041 to -0.089 ns after each ECO round. The top's final report,
+  hand-off views, clock table and sign-off run, and the own checks have
+  not run on main's layout.
   No ECO script or metal patch of an earlier layout is kept: the ECO is a
   stage of the flow (`flow/eoc_top/eco.tcl`) and runs in every build.
 
