@@ -858,9 +858,9 @@ repair then routes only its diodes' nets again. The top's setup margin
 was raised from 0.05 ns after the three rounds of gated_main_3's second
 ECO attempt, repaired to 0.05 ns, routed 0.083 to 0.33 ns worse and ended
 at -0.278 ns on the merger's ``entry_q`` paths. At 0.35 ns the routed
-result lost about as much again (-0.013 and -0.008 ns after rounds 1
-and 2 of the third attempt), so the margin alone does not close the top's
-ECO (runs/gated_main_3.rst).
+result lost about as much again in rounds 1 and 2 (-0.013 and
+-0.008 ns), and round 3 ended at +0.228 ns setup and +0.078 ns hold
+(runs/gated_main_3.rst).
 The buffers at the partition outputs took setup to -0.148 ns and
 -0.047 ns before repair in top_routed_4 and top_routed_5. A further round
 runs only when slew, setup or hold misses remain after a round's routes,

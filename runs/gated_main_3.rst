@@ -138,20 +138,26 @@ its slew repair (73 endpoints) to +0.351 ns on the estimate and added 276
 hold buffers; 296 nets were routed globally, the detailed route took
 28:44 and its antenna repair (26 violations) 7:25. On round 2's
 extraction setup read -0.008 ns and hold +0.073 ns (own-register margin
--0.075 ns). Round 3 was running when this record was written (20:05
-UTC), with 47 nets routed globally.
+-0.075 ns). Round 3 repaired setup to +0.336 ns on the estimate (12
+resized) and added 15 hold buffers; 47 nets were routed globally. On its
+extraction setup read +0.228 ns and hold +0.078 ns, with no slew or
+capacitance miss (own-register margin -0.084 ns). The stage ended at
+20:34 UTC, 2 h 15 min after its start, having changed 1,320 cells, and
+its log check passed (``no errors, every SPEF line attached``).
 
-Across both attempts the routed setup came out at -0.143, -0.031,
+Before round 3, the routed setup had come out at -0.143, -0.031,
 -0.278, -0.013 and -0.008 ns, whether the repair had reached +0.05 or
-+0.35 ns on its estimate: the routed result lost about as much as the
-margin gave (0.31 and 0.36 ns in the third attempt). A wider margin
-alone therefore does not close the ECO. Not yet read: whether the loss
-sits in the repaired cells' wires, in the unchanged nets that every
-round routes again in detail, or in the clock arrivals at the merger,
-which the trim script shows moving from round to round.
++0.35 ns on its estimate (a loss of 0.31 and 0.36 ns in the third
+attempt's first two rounds); round 3, with few changes left, lost
+0.108 ns. Where the loss arises has not been read: in the repaired
+cells' wires, in the unchanged nets that every round routes again in
+detail, or in the clock arrivals at the merger, which the trim script
+shows moving from round to round.
 
-Not run on this layout: the rest of the ECO, the top's final stage and
-hand-off, check-clock, the hand-off tables, views, the top's sign-off,
+The top's final stage and hand-off (``make handoff-eoc_top
+HANDOFF_THREADS=8``) started at 20:36 UTC and were running when this
+record was written. Not run on this layout: the top's final stage and
+hand-off to their end, check-clock, the hand-off tables, views, the top's sign-off,
 the partition's ``rebuilt`` with committed views, check-scan, the own
 checks and report-paths.
 

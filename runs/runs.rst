@@ -71,6 +71,7 @@ gated_main_2, incr. ECO r. 2 eoc_top       ECO       -0.257   n/a      +0.059   
 gated_main_3, global route   eoc_top       grt       +0.217   0        +0.119    0         n/a   n/a
 gated_main_3, ECO round 3    eoc_top       ECO       -0.278   n/a      +0.081    0         n/a   n/a
 gated_main_3, 3rd ECO r. 2   eoc_top       ECO       -0.008   n/a      +0.073    0         n/a   n/a
+gated_main_3, 3rd ECO r. 3   eoc_top       ECO       +0.228   n/a      +0.078    0         n/a   n/a
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the

@@ -33,8 +33,9 @@ that leave out only the two reset synchronizers and the `clk_cfg` toggle
 register, chosen by name, where the gated partition had also lost its
 end-of-frame mark flop (implementation note, Scan). Main's partition is laid out
 as run gated_main_2 (runs/gated_main_2.rst) and its top, on the wider
-stream column, as gated_main_3 (runs/gated_main_3.rst), whose ECO has
-not closed setup (-0.008 ns after its latest finished round). It is **not signed off**: the partition's sign-off fails its port skew
+stream column, as gated_main_3 (runs/gated_main_3.rst), whose ECO
+ended at setup +0.228 ns and hold +0.078 ns on its own extraction; the
+top's hand-off and sign-off have not run. It is **not signed off**: the partition's sign-off fails its port skew
 (0.519 ns against 0.5 ns) and the gated partition's flops alone spread
 0.84 ns at the slow corner against the skew limit of 0.7 ns (Open items).
 The figures of the table below are release 1.0.1's unless a gated_main run
@@ -169,11 +170,11 @@ either level) pass.
   stopped on setup: each round's routed result came out 0.083 to 0.33 ns
   worse than its repair's estimate, last on the merger's `entry_q` paths
   (runs/gated_main_3.rst). The ECO now repairs setup to 0.35 ns (commit
-  9a40dc7) and was started again: its first two rounds routed at -0.013
-  and -0.008 ns setup (hold +0.061 and +0.073 ns), having repaired to
-  +0.295 and +0.351 ns on their estimates, and its third round was
-  running at this landing. A wider margin alone does not close it; where
-  the loss arises has not been read.
+  9a40dc7) and was started again: its three rounds routed at -0.013,
+  -0.008 and +0.228 ns setup (hold +0.061, +0.073 and +0.078 ns), and the
+  stage ended with no slew, capacitance, setup or hold miss on its own
+  extraction. Where each round's loss against its repair's estimate
+  arises (0.11 to 0.36 ns) has not been read.
   The top's own registers spread 0.331 ns on the global routes against
   the 0.3 ns allowed, and the trim script's margin to their window was
   -0.041 to -0.089 ns after each ECO round. The top's final report,
