@@ -142,7 +142,7 @@ extraction setup read -0.008 ns and hold +0.073 ns (own-register margin
 resized) and added 15 hold buffers; 47 nets were routed globally. On its
 extraction setup read +0.228 ns and hold +0.078 ns, with no slew or
 capacitance miss (own-register margin -0.084 ns). The stage ended at
-20:34 UTC, 2 h 15 min after its start, having changed 1,320 cells, and
+20:35 UTC, 2 h 16 min after its start, having changed 1,320 cells, and
 its log check passed (``no errors, every SPEF line attached``).
 
 Before round 3, the routed setup had come out at -0.143, -0.031,
@@ -155,7 +155,7 @@ detail, or in the clock arrivals at the merger, which the trim script
 shows moving from round to round.
 
 The top's final stage and hand-off (``make handoff-eoc_top
-HANDOFF_THREADS=8``) started at 20:36 UTC and were running when this
+HANDOFF_THREADS=8``) started at 20:35 UTC and were running when this
 record was written. Not run on this layout: the top's final stage and
 hand-off to their end, check-clock, the hand-off tables, views, the top's sign-off,
 the partition's ``rebuilt`` with committed views, check-scan, the own
