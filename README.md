@@ -132,8 +132,9 @@ either level) pass.
     gated held beat 0 of the row input (`u_row_input/low_bits[191]` at
     3.754 ns against a mean of 3.235 ns, 7 of 3,063 port registers over).
     It stands in signoff/pending.
-  - `rebuilt`: views/ still holds release 1.0.1's views, because the top
-    has no hand-off yet.
+  - `rebuilt`: views/ held release 1.0.1's views then. With the views of
+    gated_main_2 and gated_main_3 committed, `--only rebuilt` passes
+    (8 of 8 items).
 - The gated partition's timing views put its flops 1.08 to 1.92 ns behind
   its clock pin at the slow corner, against 1.13 to 1.36 ns in release
   1.0.1. That spread of 0.84 ns alone exceeds the skew limit of 0.7 ns
@@ -177,9 +178,16 @@ either level) pass.
   arises (0.11 to 0.36 ns) has not been read.
   The top's own registers spread 0.331 ns on the global routes against
   the 0.3 ns allowed, and the trim script's margin to their window was
-  -0.041 to -0.089 ns after each ECO round. The top's final report,
-  hand-off views, clock table and sign-off run, and the own checks have
-  not run on main's layout.
+  -0.041 to -0.089 ns after each ECO round. The top's final report reads
+  setup +0.510 ns and hold +0.066 ns (func mode, flow's report). Its
+  hand-off views are in views/. `make check-clock` fails on that
+  hand-off: the skew through both levels is 0.890 ns at the slow corner
+  against 0.7 ns, the partitions' sinks reach 3.609 ns against the slow
+  window's 3.25 ns, and the top's own `clk_core` registers spread
+  0.393 ns (func) and 0.479 ns (shift) against 0.3 ns, while the
+  partition pins lie inside their window (1.638 to 1.686 ns). It stands
+  in signoff/pending. The top's sign-off run, check-scan, the own checks
+  and report-paths had not finished on main's layout at this landing.
   No ECO script or metal patch of an earlier layout is kept: the ECO is a
   stage of the flow (`flow/eoc_top/eco.tcl`) and runs in every build.
 
