@@ -154,12 +154,70 @@ cells' wires, in the unchanged nets that every round routes again in
 detail, or in the clock arrivals at the merger, which the trim script
 shows moving from round to round.
 
-The top's final stage and hand-off (``make handoff-eoc_top
-HANDOFF_THREADS=8``) started at 20:35 UTC and were running when this
-record was written. Not run on this layout: the top's final stage and
-hand-off to their end, check-clock, the hand-off tables, views, the top's sign-off,
-the partition's ``rebuilt`` with committed views, check-scan, the own
-checks and report-paths.
+Hand-off and sign-off
+---------------------
+
+``make handoff-eoc_top HANDOFF_THREADS=8`` ran from 20:35 to 20:50 UTC.
+The flow's final report reads setup +0.510 ns (slow) and hold +0.066 ns
+(fast), func mode. Then ``make check-clock``, ``make handoff-tables`` and
+``make views`` ran (views/ committed with this record).
+
+``make check-clock`` fails (33 lines) on the hand-off SPEF:
+
+- The skew through both levels is 0.890 ns at the slow corner (sinks
+  2.719 to 3.609 ns), against 0.7 ns.
+- The partitions' registers spread 0.842 ns behind the top's pin arrival
+  and reach 3.561 to 3.609 ns, against the slow window's 3.25 ns. They
+  are also above the typical and fast windows.
+- The top's own ``clk_core`` registers spread 0.393 ns (func) and
+  0.479 ns (shift) at the slow corner, against 0.3 ns, up to 3.334 ns.
+- The ``clk_cfg`` registers reach 3.263 ns.
+- The partition pins lie at 1.638 to 1.686 ns, inside their slow window
+  of 1.55 to 1.75 ns.
+
+``signoff run signoff/eoc_top.toml -j 12`` (``--out build/signoff/eoc_top``,
+20:55 to about 21:26 UTC): SIGNOFF FAIL, with 30 checks passed.
+
+- Passed include slack, clocks, drc, lvs, equiv, gatesim, mutants,
+  coverage, ir, power, antenna and rebuilt.
+- ``record`` failed, since runs/signoff.csv held release 1.0.1's top
+  figures. For example, power read 136.52 mW against 233.61 mW and setup
+  +0.165 ns against +0.0007 ns.
+- ``levels`` is open, because the partition's last sign-off run is open
+  on its port skew.
+- Figures of this run: setup +0.165 ns, hold +0.080 ns, 19,678
+  synthesized cells, cell area 437,920 um2, wire length 2,113,200 um and
+  136.52 mW.
+
+A second run with ``--record`` (``--out build/signoff/eoc_top_record``)
+was started at 21:29 UTC to renew the top's row of runs/signoff.csv.
+
+The partition's ``--only rebuilt`` (``--out
+build/signoff/eoc_partition.rebuilt``) passes 8 of 8 items with the
+committed views.
+
+Own checks on this hand-off:
+
+- check-scan: every chain of both levels flushes.
+- Flat timing through both levels:
+
+  - func, slow corner: setup +0.031 ns, hold +0.120 ns;
+  - func, fast corner: setup +1.867 ns, hold +0.034 ns;
+  - shift mode: hold +0.120 ns (slow) and +0.034 ns (fast).
+
+- Four-state reset: passes at both levels.
+- Hold buffers: 0.92% of the partition's cell area and 3.62% of the
+  top's, against a limit of 10%.
+- Channels and TopMetal2 spacing: pass.
+- Clock slew: worst 352.4 ps against 400 ps.
+- IR sum: 0.206% through both levels (run again once the top's sign-off
+  report existed).
+- The stricter antenna deck fails:
+
+  - two gates in the partition at (768.53, 137.04) and (768.53, 139.07) um
+    read a cumulative ratio of 216.9, which the top's GDS shows too;
+  - three gates of the top near (2059.9, 201.7) um read 200.5;
+  - the rule's limit is 200, first exceeded on Metal3.
 
 .ci/run passed on commit 80e7980 from a fresh clone with an empty HOME:
 17 of 17 targets in 28 min 12 s at ``SIGNOFF_CORES=2``, beside the ECO.

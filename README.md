@@ -35,9 +35,12 @@ end-of-frame mark flop (implementation note, Scan). Main's partition is laid out
 as run gated_main_2 (runs/gated_main_2.rst) and its top, on the wider
 stream column, as gated_main_3 (runs/gated_main_3.rst), whose ECO
 ended at setup +0.228 ns and hold +0.078 ns on its own extraction; the
-top's hand-off and sign-off have not run. It is **not signed off**: the partition's sign-off fails its port skew
+top's sign-off fails only `record` and leaves `levels` open. It is **not signed off**: the partition's sign-off fails its port skew
 (0.519 ns against 0.5 ns) and the gated partition's flops alone spread
-0.84 ns at the slow corner against the skew limit of 0.7 ns (Open items).
+0.84 ns at the slow corner against the skew limit of 0.7 ns, so that
+`make check-clock` reads 0.890 ns of skew through both levels, and the
+stricter antenna deck finds gates at ratios of 216.9 and 200.5 against
+200 (Open items).
 The figures of the table below are release 1.0.1's unless a gated_main run
 is named.
 
@@ -186,8 +189,15 @@ either level) pass.
   window's 3.25 ns, and the top's own `clk_core` registers spread
   0.393 ns (func) and 0.479 ns (shift) against 0.3 ns, while the
   partition pins lie inside their window (1.638 to 1.686 ns). It stands
-  in signoff/pending. The top's sign-off run, check-scan, the own checks
-  and report-paths had not finished on main's layout at this landing.
+  in signoff/pending. The top's sign-off run on that hand-off passed 30
+  checks, slack, clocks, DRC, LVS, equivalence, gate-level simulation,
+  mutants, IR and power among them (setup +0.165 ns, hold +0.080 ns,
+  136.52 mW). `record` failed because runs/signoff.csv still held release
+  1.0.1's top figures, and `levels` is open on the partition's open run.
+  check-scan passes at both levels, and so does flat timing through both
+  levels (setup +0.031 ns, hold +0.034 ns at the fast corner). The
+  stricter antenna deck fails on two partition gates at a ratio of 216.9
+  and three top gates at 200.5, against 200 (runs/gated_main_3.rst).
   No ECO script or metal patch of an earlier layout is kept: the ECO is a
   stage of the flow (`flow/eoc_top/eco.tcl`) and runs in every build.
 
