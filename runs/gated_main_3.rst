@@ -157,6 +157,12 @@ shows moving from round to round.
 Hand-off and sign-off
 ---------------------
 
+.. image:: gated_main_3_top.png
+
+The routed top after the ECO, drawn by ``flow/lib/image.tcl`` in the
+final stage (``eoc_top_final.png``).
+
+
 ``make handoff-eoc_top HANDOFF_THREADS=8`` ran from 20:35 to 20:50 UTC.
 The flow's final report reads setup +0.510 ns (slow) and hold +0.066 ns
 (fast), func mode. Then ``make check-clock``, ``make handoff-tables`` and
@@ -210,6 +216,7 @@ Own checks on this hand-off:
   top's, against a limit of 10%.
 - Channels and TopMetal2 spacing: pass.
 - Clock slew: worst 352.4 ps against 400 ps.
+- report-paths: passes, on the sign-off runs of both levels.
 - IR sum: 0.206% through both levels (run again once the top's sign-off
   report existed).
 - The stricter antenna deck fails:
