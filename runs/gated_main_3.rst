@@ -195,8 +195,10 @@ The flow's final report reads setup +0.510 ns (slow) and hold +0.066 ns
   synthesized cells, cell area 437,920 um2, wire length 2,113,200 um and
   136.52 mW.
 
-A second run with ``--record`` (``--out build/signoff/eoc_top_record``)
-was started at 21:29 UTC to renew the top's row of runs/signoff.csv.
+A second run with ``--record`` (``--out build/signoff/eoc_top_record``,
+21:29 to 21:59 UTC) renewed the top's figures in runs/signoff.csv and
+ended SIGNOFF OPEN: 30 passed, ``levels`` open, ``record`` not applicable
+in a recording run.
 
 The partition's ``--only rebuilt`` (``--out
 build/signoff/eoc_partition.rebuilt``) passes 8 of 8 items with the

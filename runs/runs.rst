@@ -72,6 +72,7 @@ gated_main_3, global route   eoc_top       grt       +0.217   0        +0.119   
 gated_main_3, ECO round 3    eoc_top       ECO       -0.278   n/a      +0.081    0         n/a   n/a
 gated_main_3, 3rd ECO r. 2   eoc_top       ECO       -0.008   n/a      +0.073    0         n/a   n/a
 gated_main_3, 3rd ECO r. 3   eoc_top       ECO       +0.228   n/a      +0.078    0         n/a   n/a
+gated_main_3                 eoc_top       sign-off  +0.165   0        +0.080    0         0     437,924
 ============================ ============= ========= ======== ======== ========= ========= ===== ==========
 
 The top's hold at the slow corner is -0.194 ns in top_routed_1. In the
@@ -100,6 +101,7 @@ top_routed_8 and top_routed_9 are the ECO's own scaled extraction after
 its last round. The top's setup of make_signoff_6 is +0.0007 ns (a reset
 recovery check). The gated_partition rows are of the gated RTL on main.
 runs/signoff.csv holds the partition's figures of gated_main_1 (its
-sign-off run with ``--record``) and the top's of make_signoff_6, which the
+sign-off run with ``--record``) and the top's of gated_main_3 (its
+sign-off run with ``--record``), which the
 ``record`` check compares against. The first-pass row of
 top_routed_3 is the flow's own final report.

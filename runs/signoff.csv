@@ -15,16 +15,16 @@ eoc_partition,timed_endpoints,22417
 eoc_partition,wire_length_um,1.34919e+06
 eoc_top,bench_cycles,7147
 eoc_top,bench_stream_records_per_cycle,1.9966
-eoc_top,cell_area_um2,416955
+eoc_top,cell_area_um2,437924
 eoc_top,core_area_um2,5.87212e+06
 eoc_top,die_area_um2,6.0042e+06
 eoc_top,excepted_endpoints,8
 eoc_top,exceptions,6
-eoc_top,hold_slack_ns,0.069707
+eoc_top,hold_slack_ns,0.080232
 eoc_top,max_delays_ns,2
 eoc_top,period_ns,7.2
-eoc_top,power_mw,233.611
-eoc_top,setup_slack_ns,0.000722
-eoc_top,synth_cells,18833
-eoc_top,timed_endpoints,22823
-eoc_top,wire_length_um,2.01824e+06
+eoc_top,power_mw,136.517
+eoc_top,setup_slack_ns,0.164879
+eoc_top,synth_cells,19678
+eoc_top,timed_endpoints,23312
+eoc_top,wire_length_um,2.11323e+06

@@ -35,7 +35,7 @@ end-of-frame mark flop (implementation note, Scan). Main's partition is laid out
 as run gated_main_2 (runs/gated_main_2.rst) and its top, on the wider
 stream column, as gated_main_3 (runs/gated_main_3.rst), whose ECO
 ended at setup +0.228 ns and hold +0.078 ns on its own extraction; the
-top's sign-off fails only `record` and leaves `levels` open. It is **not signed off**: the partition's sign-off fails its port skew
+top's sign-off ends SIGNOFF OPEN, with only `levels` open. It is **not signed off**: the partition's sign-off fails its port skew
 (0.519 ns against 0.5 ns) and the gated partition's flops alone spread
 0.84 ns at the slow corner against the skew limit of 0.7 ns, so that
 `make check-clock` reads 0.890 ns of skew through both levels, and the
@@ -193,7 +193,8 @@ either level) pass.
   checks, slack, clocks, DRC, LVS, equivalence, gate-level simulation,
   mutants, IR and power among them (setup +0.165 ns, hold +0.080 ns,
   136.52 mW). `record` failed because runs/signoff.csv still held release
-  1.0.1's top figures, and `levels` is open on the partition's open run.
+  1.0.1's top figures; a run with `--record` renewed them and ended
+  SIGNOFF OPEN, with `levels` open on the partition's open run.
   check-scan passes at both levels, and so does flat timing through both
   levels (setup +0.031 ns, hold +0.034 ns at the fast corner). The
   stricter antenna deck fails on two partition gates at a ratio of 216.9
