@@ -132,8 +132,9 @@ resized, 5 buffers), 453 hold buffers, 682 nets routed globally. The
 detailed route took 37:57, its antenna repairs (52, then 1 violation)
 17:16 and 0:48. On the round's extraction setup read -0.013 ns and hold
 +0.061 ns, the trim script's own-register margin -0.085 ns: the routed
-result again came out 0.31 ns worse than the repair's estimate, on the
-merger's ``entry_q`` paths. Round 2 repaired setup from -0.118 ns after
+result again came out 0.31 ns worse than the repair's estimate (the worst
+routed endpoint was not read; round 2's repair began at
+``u_merger/entry_q[389]``). Round 2 repaired setup from -0.118 ns after
 its slew repair (73 endpoints) to +0.351 ns on the estimate and added 276
 hold buffers; 296 nets were routed globally, the detailed route took
 28:44 and its antenna repair (26 violations) 7:25. On round 2's
@@ -182,7 +183,7 @@ The flow's final report reads setup +0.510 ns (slow) and hold +0.066 ns
   of 1.55 to 1.75 ns.
 
 ``signoff run signoff/eoc_top.toml -j 12`` (``--out build/signoff/eoc_top``,
-20:55 to about 21:26 UTC): SIGNOFF FAIL, with 30 checks passed.
+20:55 to 21:21 UTC, the time of its report): SIGNOFF FAIL, with 30 checks passed.
 
 - Passed include slack, clocks, drc, lvs, equiv, gatesim, mutants,
   coverage, ir, power, antenna and rebuilt.
@@ -192,7 +193,7 @@ The flow's final report reads setup +0.510 ns (slow) and hold +0.066 ns
 - ``levels`` is open, because the partition's last sign-off run is open
   on its port skew.
 - Figures of this run: setup +0.165 ns, hold +0.080 ns, 19,678
-  synthesized cells, cell area 437,920 um2, wire length 2,113,200 um and
+  synthesized cells, cell area 437,924 um2, wire length 2,113,200 um and
   136.52 mW.
 
 A second run with ``--record`` (``--out build/signoff/eoc_top_record``,
@@ -218,7 +219,8 @@ Own checks on this hand-off:
   top's, against a limit of 10%.
 - Channels and TopMetal2 spacing: pass.
 - Clock slew: worst 352.4 ps against 400 ps.
-- report-paths: passes, on the sign-off runs of both levels.
+- report-paths: passes, on ``build/signoff/eoc_partition`` (gated_main_2's
+  partition run) and ``build/signoff/eoc_top`` (the first top run above).
 - IR sum: 0.206% through both levels (run again once the top's sign-off
   report existed).
 - The stricter antenna deck fails:

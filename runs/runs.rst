@@ -69,7 +69,7 @@ gated_main_1, ECO round 1    eoc_top       ECO       -0.059   n/a      +0.041   
 gated_main_2                 eoc_partition sign-off  +0.018   0        +0.032    0         0     358,446
 gated_main_2, incr. ECO r. 2 eoc_top       ECO       -0.257   n/a      +0.059    0         n/a   n/a
 gated_main_3, global route   eoc_top       grt       +0.217   0        +0.119    0         n/a   n/a
-gated_main_3, ECO round 3    eoc_top       ECO       -0.278   n/a      +0.081    0         n/a   n/a
+gated_main_3, 2nd ECO r. 3   eoc_top       ECO       -0.278   n/a      +0.081    0         n/a   n/a
 gated_main_3, 3rd ECO r. 2   eoc_top       ECO       -0.008   n/a      +0.073    0         n/a   n/a
 gated_main_3, 3rd ECO r. 3   eoc_top       ECO       +0.228   n/a      +0.078    0         n/a   n/a
 gated_main_3                 eoc_top       sign-off  +0.165   0        +0.080    0         0     437,924

@@ -196,9 +196,16 @@ either level) pass.
   1.0.1's top figures; a run with `--record` renewed them and ended
   SIGNOFF OPEN, with `levels` open on the partition's open run.
   check-scan passes at both levels, and so does flat timing through both
-  levels (setup +0.031 ns, hold +0.034 ns at the fast corner). The
+  levels (setup +0.031 ns at the slow corner, hold +0.034 ns at the fast
+  one). The
   stricter antenna deck fails on two partition gates at a ratio of 216.9
   and three top gates at 200.5, against 200 (runs/gated_main_3.rst).
+  The top's fix for the incremental global route sits in
+  `flow/eoc_top/eco.tcl`, not in the shared `flow/lib/eco_route.tcl`,
+  whose fallback after GRT-0232 still leaves the incremental mode open.
+  The partition's ECO has not taken that path, so it is unchanged, and
+  mending the shared script would have run the partition's ECO again.
+  The script is left as it is and this weakness is listed here.
   No ECO script or metal patch of an earlier layout is kept: the ECO is a
   stage of the flow (`flow/eoc_top/eco.tcl`) and runs in every build.
 
