@@ -26,11 +26,15 @@ set_clock_latency -source [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $clk_core
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# The SRAMs' inputs are held to 0.1 ns of hold uncertainty. Repair left one
-# data input at its 0.03 ns margin, and the new routes of the ECO and
-# sign-off's minimum RC took it to -0.006 ns.
-set_clock_uncertainty -hold 0.1 [get_pins -of_objects \
+# The SRAMs' clock pins carry 0.1 ns of hold uncertainty, so that every
+# repair step keeps 0.05 ns more at the SRAM inputs, whose hold slack moves
+# with the final routes and sign-off's minimum RC. An uncertainty set on a
+# pin replaces the clock's for that pin in both checks, so the pins are
+# given the clock's setup uncertainty as well.
+set sram_clock_pins [get_pins -of_objects \
     [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -setup 0.22 $sram_clock_pins
+set_clock_uncertainty -hold 0.1 $sram_clock_pins
 set_max_transition -clock_path 0.4 [all_clocks]
 
 # DESIGN RULES
