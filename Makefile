@@ -90,7 +90,8 @@ signoff-early: early-inputs
 # of the targets that ran.
 CI_TARGETS := signoff-function formal ci-flow signoff-early check-floorplan check-floorplan-fault check-floorplan-scan-fault \
   check-clock-fault check-pins-fault check-antenna-fault check-eco-log-fault \
-  check-gates check-gates-fault check-gating-equiv check-gating-equiv-fault bench-gating bench-gating-fault
+  check-gates check-gates-fault check-gating-equiv check-gating-equiv-fault bench-gating bench-gating-fault \
+  check-sdc-uncertainty check-sdc-uncertainty-fault
 
 test:
 	@passed=""; failed=""; \

@@ -140,7 +140,8 @@ Constraints
 
 Each level has one SDC per mode (``constraints/LEVEL.MODE.sdc``), read by
 the flow and by sign-off alike. Both modes carry the 0.22 ns setup and
-0.05 ns hold uncertainty, 5% early and late derates on cells and nets, a
+0.05 ns hold uncertainty (the partition's SRAM clock pins 0.22 ns and
+0.1 ns), 5% early and late derates on cells and nets, a
 0.4 ns limit on clock transitions, 1.0 ns on data and a fanout of 8.
 Every input is driven by ``sg13g2_buf_4`` and every output loads 10 fF.
 Port delays count from the mean clock arrival at the block's registers
@@ -748,8 +749,8 @@ inputs by their hold slack before the new routes did not hold: read
 there, the same input showed over 0.08 ns and came out at 0.009 ns. The
 partition constraints therefore give the SRAM clock pins 0.1 ns of hold
 uncertainty, so that every repair step keeps 0.05 ns more at the SRAM
-inputs. This last change was made for the clean run and was not tried in
-the working build first.
+inputs, and the clock's 0.22 ns of setup uncertainty beside it, since an
+uncertainty set on a pin replaces the clock's in both checks.
 
 Top ECO
 -------

@@ -319,6 +319,23 @@ their net (Implementation, Top ECO), one net into a two-port SRAM's
 output at 201.2 on Metal5. On the GDS of make_signoff_4 both levels pass
 with no gate over the rule.
 
+Clock uncertainty in the SDC
+----------------------------
+
+An uncertainty set on a pin or a clock replaces the clock's for that object
+in both checks, so a target given ``-setup`` or ``-hold`` alone has no
+uncertainty in the other. ``make check-sdc-uncertainty`` reads every SDC in
+``constraints/`` and ``views/`` (``scripts/sdc_uncertainty.py``), joins
+continued lines and fails on a ``set_clock_uncertainty`` target that has
+only one of the two, on an inter-clock form (``-from``, ``-to``), which it
+does not judge, on a line it cannot parse, a missing file and a file with
+no ``set_clock_uncertainty``. It reads text, needs no build and runs in
+CI, with ``make check-sdc-uncertainty-fault`` on the case
+``sdc_uncertainty_hold_only``: the SRAM clock pins with a hold uncertainty
+alone, reported as ``has no -setup uncertainty``. The check compares
+targets by their text, so two spellings of the same pins count as two
+targets.
+
 Worst paths
 -----------
 

@@ -18,7 +18,7 @@ OWN_CHECK_FAULTS = $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks own-check-faults $(OWN_CHECKS) $(OWN_CHECK_FAULTS) check-eco-log-fault check-flat-timing-partition \
   check-tm2-spacing-pdn check-flat-timing-grt check-clock-slew-grt
-.PHONY: check-flat-timing-cut-fault report-paths
+.PHONY: check-flat-timing-cut-fault report-paths check-sdc-uncertainty check-sdc-uncertainty-fault
 
 # Sets $liberty for the shell variable $corner: cells and both SRAMs.
 corner_liberty = case $$corner in \
@@ -388,3 +388,23 @@ check-gating-equiv-fault:
 	grep -q '^FAIL: gating equivalence: 1 of 9 modules differ from release 1.0: eoc_bank_pairs$$' $(GATING_EQUIV_BUILD)/fault.log
 
 .PHONY: gate-list check-gates check-gates-fault check-gating-equiv check-gating-equiv-fault
+
+# CLOCK UNCERTAINTY
+# Every set_clock_uncertainty target in the constraints and the hand-off
+# views has both a setup and a hold value: one set on a pin replaces the
+# clock's in both checks, so a pin given -hold alone has no setup
+# uncertainty. The script reads the files' text and needs no build.
+SDC_FILES = $(sort $(wildcard constraints/*.sdc) $(wildcard views/*.sdc))
+SDC_BUILD = $(CHECK_BUILD)/sdc_uncertainty
+
+check-sdc-uncertainty:
+	$(CHECK_PYTHON) scripts/sdc_uncertainty.py $(SDC_FILES)
+
+check-sdc-uncertainty-fault:
+	mkdir -p $(SDC_BUILD)
+	if $(CHECK_PYTHON) scripts/sdc_uncertainty.py tests/cases/sdc_uncertainty_hold_only/eoc_partition.func.sdc \
+	    > $(SDC_BUILD)/fault.log 2>&1; then \
+	  echo "the uncertainty check passed SRAM clock pins with -hold alone"; exit 1; \
+	fi
+	cat $(SDC_BUILD)/fault.log
+	grep -q '^FAIL: .*name =~ \*_CLK"\] has no -setup uncertainty$$' $(SDC_BUILD)/fault.log

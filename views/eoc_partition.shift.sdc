@@ -7,13 +7,21 @@ create_clock -name clk_core -period 50.0000 [get_ports {clk_core}]
 set_clock_uncertainty -setup 0.2200 clk_core
 set_clock_uncertainty -hold 0.0500 clk_core
 set_propagated_clock [get_clocks {clk_core}]
+set_clock_uncertainty -setup 0.2200 [get_pins {u_frame_buffer/u_sram_pair0_lane0/u_macro/A_CLK}]
 set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair0_lane0/u_macro/A_CLK}]
+set_clock_uncertainty -setup 0.2200 [get_pins {u_frame_buffer/u_sram_pair0_lane0/u_macro/A_BIST_CLK}]
 set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair0_lane0/u_macro/A_BIST_CLK}]
+set_clock_uncertainty -setup 0.2200 [get_pins {u_frame_buffer/u_sram_pair0_lane1/u_macro/A_CLK}]
 set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair0_lane1/u_macro/A_CLK}]
+set_clock_uncertainty -setup 0.2200 [get_pins {u_frame_buffer/u_sram_pair0_lane1/u_macro/A_BIST_CLK}]
 set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair0_lane1/u_macro/A_BIST_CLK}]
+set_clock_uncertainty -setup 0.2200 [get_pins {u_frame_buffer/u_sram_pair1_lane0/u_macro/A_CLK}]
 set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair1_lane0/u_macro/A_CLK}]
+set_clock_uncertainty -setup 0.2200 [get_pins {u_frame_buffer/u_sram_pair1_lane0/u_macro/A_BIST_CLK}]
 set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair1_lane0/u_macro/A_BIST_CLK}]
+set_clock_uncertainty -setup 0.2200 [get_pins {u_frame_buffer/u_sram_pair1_lane1/u_macro/A_CLK}]
 set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair1_lane1/u_macro/A_CLK}]
+set_clock_uncertainty -setup 0.2200 [get_pins {u_frame_buffer/u_sram_pair1_lane1/u_macro/A_BIST_CLK}]
 set_clock_uncertainty -hold 0.1000 [get_pins {u_frame_buffer/u_sram_pair1_lane1/u_macro/A_BIST_CLK}]
 
 # Source latency is the middle of the clk_core pin window at each corner.
